@@ -1,0 +1,8 @@
+# Tool commands used by the make fragments in mk/
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+SIGNOFF ?= signoff
+THREADS ?= 8
