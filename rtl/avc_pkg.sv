@@ -51,7 +51,8 @@ package avc_pkg;
         return fold;
     endfunction
 
-    // Slice and set of a chunk key
+    // Slice and set of a chunk key, each from part of the key
+    /* verilator lint_off UNUSEDSIGNAL */
     function automatic logic [SET_W-1:0] hash_set(input logic [KEY_W-1:0] key);
         logic [TAG_W-1:0] tag;
         tag = key[22:11];
@@ -63,6 +64,7 @@ package avc_pkg;
         tag = key[22:11];
         return key[2:0] ^ key[9:7] ^ tag_fold(tag);
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // Chunk key from its slice, set and tag
     function automatic logic [KEY_W-1:0] rebuild_key(
