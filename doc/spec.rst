@@ -1,0 +1,608 @@
+Pipestone-AVC specification
+===========================
+
+Pipestone-AVC is the access-vector cache of the fabric-attached memory
+device. Every shared-memory request carries a 12-bit source port and a
+16-bit segment index, and the device permits it only if the permission
+bitmap of that segment allows it. The bitmaps live in a table in DRAM, and
+this block caches them in 64-bit chunks of 32 ports. It checks two requests
+a cycle at 1.1 GHz in ASAP7.
+
+The design has two levels. The top (``avc_top``) holds the spine logic and
+places eight copies of one hardened slice (``avc_slice``) in four mirrored
+pairs along a vertical spine. The ports, registers and the behaviour that
+you see at them are given in the interface specification. The integration
+notes give the pin plan, the port budgets and the hand-off views.
+
+Function
+--------
+
+A segment's bitmap holds a read bit and a write bit for each of the 4,096
+source ports, 8 Kbit (1 KiB) in all. The block splits it into 128 chunks of
+64 bits, each covering one port group of 32 ports. A request names the port
+and asks for a read check, a write check or both, and it is permitted only
+if every bit that it asks for is set. A request that asks for neither is
+answered as malformed.
+
+A request is mapped to a chunk key, and a missing chunk is fetched from
+the table. The interface specification, section Formats, defines the key,
+the bit positions in a chunk and the fetch address.
+
+A fabric-manager shootdown names a range of segments whose bitmaps have
+changed. It completes only after every request accepted before it has been
+answered, and every request accepted after it sees the new table.
+
+Pipeline
+--------
+
+The distributor hashes the chunk key into a slice, a set and a tag. With the
+tag ``t = K[22:11]``:
+
+.. code-block:: text
+
+   set[7:0]   = K[10:3] ^ t[7:0] ^ {t[11:8], t[11:8]}
+   slice[2:0] = K[2:0] ^ K[9:7] ^ fold(t)
+   fold(t)    = {t3^t5^t9^t11, t1^t4^t7^t10, t0^t2^t6^t8}
+
+Every increment of the group number, and every increment of the segment
+number, moves a chunk to a different slice, so a linear scan spreads over
+all eight. The key can be rebuilt from slice, set and tag by reversing the
+two equations, and its segment from set and tag alone, which the shootdown
+walk relies on.
+
+A hit passes the following registers. Edge 0 is the edge at which the
+request is accepted at its port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Edge
+     - Place
+     - Work
+   * - 0
+     - top, ingress
+     - Two-entry skid buffer per channel, ``ready`` from a register
+   * - 1
+     - top, distributor
+     - Hash, per-slice credit check, distributor output register
+   * - 2
+     - slice, input
+     - Input register, after one cycle of wire to the farthest pair
+   * - 3
+     - slice, SRAM
+     - Queue (bypassed when empty), set index to all three SRAMs, read
+   * - 4
+     - slice, read register
+     - SRAM outputs registered
+   * - 5
+     - slice, result
+     - Tag compare, syndromes, way select, parity, bit select, for one or
+       two requests
+   * - 6
+     - slice, output
+     - Up to two responses, or the miss parks or owns a fetch
+   * - 7
+     - top, collector
+     - One cycle of wire back, per-slice response buffer
+   * - 8
+     - top, egress
+     - Per-channel round robin over the eight slices, ``rsp_valid``
+
+An uncontended hit raises ``rsp_valid`` at edge 8, so with ``rsp_ready``
+high its response handshake takes place at edge 9. That leaves three cycles
+against the 12-cycle bound of the block implementation specification,
+section Function. The spare cycles are kept for timing
+repair inside the slice. The spine paths cannot be pipelined deeper,
+because the bound allows only one cycle each way to the farthest pair.
+
+Flow control between the spine and the slices uses credits, because a ready
+signal cannot cross a cycle of wire and return within the cycle. The credit
+loop is about five cycles long (distributor register, slice input, dequeue,
+credit register, wire back), and the counter update adds a sixth, so two
+requests a cycle need at least twelve credits. Each slice has 16 queue
+entries (``QUEUE_DEPTH``) and returns one credit for each request that
+leaves its queue.
+
+Memories
+--------
+
+Each slice contains three ``fakeram_256x128`` macros behind the ``avc_sram``
+wrapper. ``u_tag_ram`` holds the four way words of a set in one row,
+``u_data_ram0`` holds ways 0 and 1, and ``u_data_ram1`` holds ways 2 and 3.
+All three are indexed by the set and read in the same cycle.
+
+.. list-table:: Rows
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Macro
+     - Bits
+     - Content
+   * - ``u_tag_ram``
+     - ``[32w+31:32w]``
+     - Way word of way ``w``
+   * - ``u_data_ram0``
+     - ``[63:0]``, ``[127:64]``
+     - Chunk of way 0, chunk of way 1
+   * - ``u_data_ram1``
+     - ``[63:0]``, ``[127:64]``
+     - Chunk of way 2, chunk of way 3
+
+.. list-table:: Way word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - ``[0]``
+     - Valid
+   * - ``[12:1]``
+     - Tag ``t = K[22:11]``
+   * - ``[20:13]``
+     - Data parity. Bit ``13+b`` is the XOR of byte ``b`` of the way's
+       chunk
+   * - ``[26:21]``
+     - Six check bits over bits ``[20:0]``
+   * - ``[31:27]``
+     - Zero
+
+An all-zero word is a valid codeword and marks an invalid way. The macro has
+no write mask, so every write of a row (fill, scrub, invalidation, walk) is
+a read-modify-write. Its write data always comes from a registered copy of
+the row, never straight from the SRAM outputs, because the SRAM access,
+the update logic, hold buffers and the SRAM setup do not fit in one cycle at
+SS. No other write reaches the set between the read and the write.
+
+Both error codes are single-error-correcting, double-error-detecting codes
+with odd-weight columns. The way word uses a (27,21) code with 6 check
+bits, and a fetch return uses a (72,64) code with 8 check bits. Each check
+matrix is built by one rule. Take the subsets of the check-bit indices
+(``0..5`` or ``0..7``) with three members in lexicographic order
+(``{0,1,2}``, ``{0,1,3}``, and so on to the last), followed by those with five
+members in the same order. Data bit ``j`` is covered by the check bits of
+the ``j``-th subset, so check bit ``i`` is the XOR of every data bit whose
+subset contains ``i``. The (27,21) code uses the 20 subsets of three and the
+first subset of five. The (72,64) code uses the 56 subsets of three and the
+first eight subsets of five. The resulting masks are the constants
+``WAY_MASK`` and ``ECC72_MASK`` of the package ``avc_pkg``.
+
+A word is decoded from its syndrome, the stored check bits XOR the check
+bits recomputed from the stored data:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Syndrome
+     - Result
+   * - Zero
+     - No error
+   * - Equal to the column of data bit ``j``
+     - Data bit ``j`` is flipped, correctable
+   * - A single bit
+     - A check bit is flipped, data correct, correctable
+   * - Anything else
+     - Uncorrectable
+
+Slice
+-----
+
+Queue and pair issue
+~~~~~~~~~~~~~~~~~~~~
+
+The slice writes up to two requests a cycle, one for each channel, into its
+16-entry queue, channel 0 first when both arrive together. A request is a
+45-bit word that carries the transaction tag, the two check bits, the port
+bit ``q``, the tag and the set. The slice issues one lookup a cycle from the
+head of the queue. When the two oldest requests share a set and came on
+different channels, they are issued together. One row read then serves two
+tag compares and two bit selects, and the slice answers both in the same
+cycle. Without pair issue, two channels streaming one chunk would reach one
+slice and get one check a cycle. Two requests to different sets of one slice
+are always issued in two cycles. Issue is in order, so a request that cannot
+issue holds back every request behind it, on both channels. A request that
+is looked up again after a scrub is issued alone, ahead of the queue.
+
+A lookup is issued only while a merge entry and a response slot for its
+channel are reserved for it. A miss is therefore never replayed, and a
+response is never dropped. A hit or a malformed request gives its entry
+back at the output stage.
+
+The SRAMs have one port, which goes first to the initialization walk, then
+to the shootdown walk, then to the read-modify-write sequencer, then to a
+second look, and last to lookups from the queue.
+
+Lookup and errors
+~~~~~~~~~~~~~~~~~
+
+A lookup compares the raw tags of the four ways with the request's tag and
+computes the four syndromes in parallel. If every syndrome is zero, a valid
+way with a matching tag is a hit, and the parity of its chunk is checked
+before the bit select answers the request. A hit answers permit or deny
+(the response codes are listed in the interface specification, section
+Formats). A malformed request goes through the same stages and is answered
+at the result stage. It never parks, fetches or counts as a hit or a miss.
+
+A nonzero syndrome on any way of the set stops the result:
+
+* A correctable error is scrubbed by a read-modify-write, and the request is
+  looked up once more.
+* An uncorrectable error, or an error still present at the second look (a
+  stuck bit), invalidates the affected ways. The request is handled as a
+  miss and a hard error is counted, so no request can loop.
+* A parity error in the selected way invalidates that way, and the request
+  misses.
+
+New lookups wait while a repair is queued or running.
+
+Merge buffer
+~~~~~~~~~~~~
+
+The merge buffer has ``MERGE_ENTRIES`` entries. Each holds one parked
+request (transaction tag, checks, port bit, channel) with its chunk key, an
+owner flag, the index of its owner, a stale flag and the fill state. The
+first entry for a chunk owns the fetch and holds the returned chunk.
+
+The park-or-own decision is taken at the stage where the entry is written,
+against every live entry and the keys of older lookups still in the
+pipeline. A compare made when the lookup is issued would be several cycles
+old by then, and it would create a second owner or strand a request behind
+a fill that has already answered. A parked entry records its owner's index,
+and a fill answers exactly the entries that point at its owner. An owner is
+freed only by its own return.
+
+A fill is checked and corrected in the top by the (72,64) code and broadcast
+to all slices. The owning slice answers the parked requests of that chunk
+one a cycle. The fill stays matchable until its install and its answers are
+done, so a request that misses in that window is answered from it. An
+uncorrectable fill answers every parked request with table error, is never
+installed and is never matched by a new lookup. The next miss to that chunk
+owns a new fetch.
+
+Fill install
+~~~~~~~~~~~~
+
+A fill is installed by a read-modify-write of its set. It overwrites the
+chunk's own way if the chunk is already present, else the invalid way with
+the lowest index, else the round-robin victim. The victim comes from a
+2-bit counter per slice, advanced on each use.
+
+The read-modify-write sequencer serves repairs before installs and takes
+four cycles for each (read, wait for the read register, modify into the row
+copy registers, write). Lookups to other sets use the two middle cycles,
+and a lookup to the set being written waits until the write is done. The
+sequencer starts no install while the shootdown walk is ready to start or
+running.
+
+Initialization walk
+~~~~~~~~~~~~~~~~~~~
+
+After a core reset each slice writes zero rows to all 256 sets of its three
+SRAMs, which takes 256 cycles. It then raises ``init_done`` and returns its
+16 queue credits, at most two a cycle.
+
+Shootdown
+---------
+
+The sequencer takes one range at a time. When it sees ``shootdown_valid`` it
+first closes the request ingress. Once every request accepted so far has
+reached its slice, it raises ``shootdown_ready`` for the handshake and sends
+the range to all eight slices at once. The ingress then reopens,
+and ``shootdown_ready`` stays low until ``shootdown_done``. Every request
+accepted before the handshake is ahead of the shootdown, and every request
+accepted after it is behind.
+
+Each slice places the range in its queue as a barrier behind the requests
+that it already holds. When the range arrives, every merge entry whose
+segment lies in the range and that is not yet installed is marked stale,
+and it can no longer be matched by a lookup. An owner that a request ahead
+of the barrier creates later is not marked, because its fetch leaves after
+the barrier. A stale owner whose fetch is
+still out sends a new fetch when the old data returns and drops that data. A
+stale fill that has already returned answers its parked requests and is
+never installed.
+
+Once the requests ahead of the barrier have been issued, the lookup pipeline
+is empty and no repair is pending, the slice walks all 256 sets of its tag
+SRAM. It clears every way whose segment lies in the range, and every way
+whose word has a nonzero syndrome, because a corrupted tag cannot be tested
+against the range. The segment ``K[22:7]`` follows from the tag and the set
+alone, with ``K[10:7] = set[7:4] ^ t[7:4] ^ t[11:8]``. The walk interleaves
+two sets (read ``s``, read ``s+1``, write ``s``, write ``s+1``), so it takes
+512 cycles with write data from the read register.
+
+Lookups behind the barrier wait until the walk is over and every request
+ahead of the barrier has been answered, including those parked on stale
+fills. The slice then pulses ``sd_done``. The top pulses ``shootdown_done``
+for one cycle after all eight slices are done and every response to a
+request accepted before the handshake has left the response ports. With no
+misses outstanding a full-range shootdown takes about 530 cycles from the
+first cycle of ``shootdown_valid`` to ``shootdown_done``, of which about 520
+pass between the barrier and ``sd_done``, against the 600-cycle bound.
+
+A range whose first segment is greater than its last is empty. It is still
+a barrier, walks and completes normally.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Unit
+     - Place
+     - Content
+   * - Ingress, distributor
+     - spine centre
+     - Two skid buffers, hash, eight queue-credit counters, the ingress
+       gate for shootdown, reset and ``TABLE_VALID``
+   * - Collector, egress
+     - spine centre
+     - An 8-entry response buffer per slice and channel, filled from two
+       lanes, and an 8-to-1 round-robin arbiter per channel
+   * - Miss arbiter, table reader
+     - spine centre, east
+     - A 2-entry miss FIFO per slice, round robin, ``TABLE_BASE`` address
+       add, fetch request FIFO, in-order owner FIFO of 32 entries (slice,
+       entry), registered (72,64) check of returns, fill broadcast
+   * - Shootdown sequencer
+     - spine centre
+     - Port register at the north edge and one cycle to the centre
+   * - APB register block
+     - north end of the spine
+     - Registers in the ``apb_pclk`` domain, core copies through a request
+       and acknowledge handshake, core-domain counters
+   * - Pass-through
+     - spine, two register rows
+     - 576 bits, two stages, no reset, no clock gate
+   * - Reset synchronizers
+     - beside each clock root
+     - Two stages each, then a registered reset tree
+
+The owner FIFO bounds the outstanding fetches to 32. Each slice may have two
+fetch requests waiting in the miss arbiter, and it starts with two miss
+credits after reset.
+
+Counters of errors and events count in the core domain, because events
+arrive in consecutive core cycles, up to eight at once for one counter. They
+are read through the same handshake as the configuration.
+
+Clocks, resets and test
+-----------------------
+
+The core runs on ``clk`` at 909 ps and the register block on ``apb_pclk``
+at 10 ns, asynchronous to ``clk``. Both resets (``rst_n``, ``apb_presetn``)
+are active low, asserted asynchronously and released through a
+two-stage synchronizer (``avc_reset_sync``) in their own domain. Behind the
+synchronizer the core reset is distributed as a registered synchronous
+reset, and every other flop is a scan flop with a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset. The port
+handshake outputs are forced low by the synchronizer output as soon as
+``rst_n`` is asserted.
+
+The shortest ``rst_n`` pulse is one ``clk`` period, with ``clk`` running.
+The synchronizer output falls at once and rises two edges after the release.
+Two register stages then carry the reset to the spine and to each slice,
+which leave reset together three edges after the synchronizer output
+rises, so even the
+shortest pulse holds them in reset for at least two edges. The same rule
+holds for ``apb_presetn`` with ``apb_pclk``.
+
+A reset of one domain alone has these effects:
+
+* ``rst_n`` clears all core state. Requests in flight are not answered,
+  outstanding fetches are abandoned, and a shootdown in progress ends
+  without ``shootdown_done``. The slices run their initialization walk, and
+  the core reloads ``CTRL``, ``TABLE_BASE`` and ``ERR_INJECT`` from the APB
+  domain. The counters restart from zero. The APB registers keep their
+  values.
+* ``apb_presetn`` returns the APB registers to their reset values. The new
+  ``TABLE_VALID`` of 0 reaches the core and closes the ingress. Requests
+  already accepted are answered, and the counters keep their values.
+
+No port accepts a transfer while the logic behind it is in reset or
+initializing. The request ports stay not ready until the core is out of
+reset, the walk is over, the configuration has been loaded,
+``TABLE_VALID`` is set and the clear that follows its rise is done.
+``fetch_rtn_ready`` and ``shootdown_ready`` stay low until the core is out
+of reset and initialized, and no APB transfer completes while the APB domain
+is in reset.
+
+Every flop except the synchronizers is on a scan chain, and every clock
+gate is an ``ICGx*_ASAP7_75t_R`` behind the ``avc_clock_gate`` wrapper,
+with its test enable on ``scan_en``. The wrapper also enables the clock
+while its local synchronous reset is asserted, or a gated register would
+keep its power-up X through reset. ``test_mode`` bypasses both
+synchronizers, which stay off the chains. Each slice has four chains, and
+the top has ten, with no chain crossing between clock domains. In the
+``shift`` mode both clocks run at 10 ns.
+
+Throughput
+----------
+
+At full hit rate the block answers two checks a cycle (2.2 G checks/s)
+unless two requests need different sets of one slice at the same time.
+Such a pair takes two cycles in its slice. Two channels streaming one chunk
+keep two checks a cycle through pair issue. The response ports give at most
+one response a cycle per channel, and a held ``rsp_ready`` fills the
+collector and then the slice queues behind it.
+
+Misses lower the rate only when they fill the merge buffer, because a slice
+issues no lookup, a hit included, without a free merge entry. A stream of
+hits keeps about six entries reserved in flight, so two checks a cycle hold
+while no more than ``MERGE_ENTRIES`` - 6 entries are parked.
+``MERGE_ENTRIES`` therefore sets how long a burst of misses a slice can
+absorb while it keeps answering hits, and no other figure of the block
+depends on it. It may be set from 8 to 24 and is chosen from the cell count
+of the synthesized slice. The RTL uses 24, because the slice stays below its
+estimate of about 26,000 cells at that size.
+
+Floorplan and clocking
+----------------------
+
+The figures in this section are estimates from the planned cell area until
+the first synthesis, which fixes the outline by the same rules.
+
+Slice outline
+~~~~~~~~~~~~~
+
+The slice is a rectangle with every signal pin and its clock pin on the
+east edge, which faces the spine. The three SRAMs stand in a row along the
+west edge, mirrored so that their M4 pins face east, with ``u_data_ram1``
+outermost and ``u_tag_ram`` nearest the logic. Each
+has about 5 um in front of its pin edge for access and hold buffers, and
+wires cross the inner macros on M5 and M6. The queue, lookup pipeline and
+merge buffer fill the eastern part. The slice is placed R0 in the west
+column and MY in the east column, where the same abstract faces west, so
+pin heights and budgets are the same in both orientations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Quantity
+     - Estimate
+     - Rule
+   * - Standard cells
+     - 3,000 um2
+     - about 26,000 cells
+   * - Macros
+     - 4,213 um2
+     - 3 x 16.72 x 84 um
+   * - Slice area
+     - 13,600 um2
+     - (cells + macros) / 0.53
+   * - Slice outline
+     - 117 x 117 um
+     - square
+   * - SRAM column
+     - 65 x 84 um
+     - 3 x (16.72 + 5) um wide
+
+Top outline
+~~~~~~~~~~~
+
+The top is two slice columns and a spine, about 117 + 70 + 117 = 304 um
+wide, and 1.7 times that tall, about 517 um. The height holds four slice
+rows (468 um), three channels of at most 12 um (36 um), and strips of about
+6 um at the north and south edges. The spine is about 70 um wide. Its width
+is set by the vertical wires it carries rather than by its cells. At its
+busiest height it carries the 576-bit pass-through and about 230 signals
+for each of the four slices beyond, about 1,500 wires, and M3, M5 and M7
+offer about 4,500 tracks across 70 um.
+
+Routing layers M1 to M7 are vertical on odd and horizontal on even numbers.
+The slices block M1 to M6, so no top signal can cross a slice horizontally.
+The request, response and clock pins therefore sit on the west edge inside
+the middle channel, and the fetch pins on the east edge in the same
+channel. The pass-through, shootdown, APB and scan pins sit on the north
+and south edges over the spine. The integration notes, section Pin plan,
+give the pin counts against the tracks.
+
+The pass-through registers stand in two rows at about 27% and 73% of the
+height (about 140 um and 377 um from the south edge). An edge segment loses
+the 320 ps budget of the neighbour outside it, which leaves about 520 ps
+for its wire (909 - 320 - 27 ps, less about 40 ps of setup or
+clock-to-output), against about 800 ps for the middle segment. Repeated
+wire delay grows in proportion to length, so the rows belong where an edge
+segment is 0.65 times as long as the middle one, at 0.65 / (1 + 2 x 0.65)
+= 28% of the height from each edge. At 27% the edge
+segments are 140 um long and the middle one 237 um, about 210 ps and 360 ps
+of wire, so every segment keeps more than 300 ps of slack.
+
+Power
+~~~~~
+
+Slices route M1 to M6 and carry their grid up to M6 straps, which are their
+supply pins. The top joins them from M7 straps over the slices. The top
+routes signals on M1 to M7 and carries power on M8 and M9. It is fed on M9
+through pad-sized strap segments that stand for the chip's bumps, at the
+pitch given in the integration notes, section Layers and power. The three
+SRAMs of a slice draw about 12 mW (4 mW each, an estimate) in 65 by 84 um,
+over 2 W/mm2, so single feed points would drop more than the whole limit
+over the SRAM columns. The 3% IR-drop limit is therefore shared as 0.5% to
+the slice, whose own drop from its M6 pins is about 0.2%, and 2.5% to the
+top.
+
+Clock
+~~~~~
+
+The top's clock enters at the west edge in the middle channel, runs to the
+spine centre and along a trunk up and down the spine, and taps each pair at
+the height of the slices' clock pins. The top tree reaches a slice's clock
+pin earlier than the top's own registers by the slice's insertion delay, so
+that the registers of both levels are clocked together.
+
+.. list-table:: Skew budget
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Share
+     - Budget
+   * - Top tree, among top registers and slice clock pins
+     - 40 ps
+   * - Slice tree, inside one slice
+     - 30 ps
+   * - Insertion delay of the slice against the top's offset, across
+       corners
+     - 30 ps
+   * - Total across both levels
+     - 100 ps
+
+Port budgets
+~~~~~~~~~~~~
+
+The top's port budgets are listed in the integration notes, section Port
+budgets. Each leaves the rest of the 909 ps period, less the 27 ps setup
+uncertainty, for the path between the pin and its register inside the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Interface
+     - Outside
+     - Left inside
+   * - Requests and responses
+     - 410 ps
+     - 472 ps
+   * - Fetch and shootdown
+     - 455 ps
+     - 427 ps
+   * - Pass-through
+     - 320 ps
+     - 562 ps
+
+The request and response pins sit in the middle channel, about 150 um from
+the ingress and egress registers at the spine centre, so 472 ps is ample.
+
+The slice's own budgets follow from the farthest pair. Every slice port is
+registered on both sides, and every spine register that drives or captures
+a slice port stands at the spine centre. The farthest slice pin is about
+194 um above or below the centre and 35 um to the side, about 350 ps of
+repeated wire at SS. The top keeps 500 ps of each cycle for such a path:
+about 60 ps of clock-to-output (or 30 ps of setup) at its register, the
+350 ps of wire, and about 90 ps for repeater sizing and the skew between
+the levels. The slice keeps the other 909 - 500 - 27 = 382 ps for its port
+buffer, the wire to its register and that register's own setup or
+clock-to-output. Every budget has a minimum of 0 ns, and the budgets hold
+for all eight placements.
+
+.. list-table:: Slice port budgets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Outside
+     - Left inside
+   * - Every input and output except ``clk`` and scan, ``func``
+     - 500 ps
+     - 382 ps
+   * - Scan and ``test_mode``, ``func``
+     - 30% of the period
+     - 609 ps
+   * - Every port, ``shift``
+     - 30% of 10 ns
+     - about 7 ns
