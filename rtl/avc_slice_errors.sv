@@ -22,21 +22,26 @@ module avc_slice_errors (
 );
 
     // Injection settings held at the slice
-    logic [13:0] cfg;
+    logic [13:3] cfg;
     logic        armed;
     logic        mine;
     logic        enable;
     logic        stuck;
     logic [1:0]  way;
 
+    // Compare the slice number as the settings are loaded, so that the
+    // port does not reach the SRAM write data
     always_ff @(posedge clk) begin
-        if (!rst_n)
-            cfg <= 14'd0;
-        else
-            cfg <= inject_cfg;
+        if (!rst_n) begin
+            cfg <= 11'd0;
+            mine <= 1'b0;
+        end
+        else begin
+            cfg <= inject_cfg[13:3];
+            mine <= inject_cfg[2:0] == slice_id;
+        end
     end
 
-    assign mine = cfg[2:0] == slice_id;
     assign enable = cfg[13] & mine;
     assign stuck = enable & cfg[12];
     assign way = cfg[4:3];

@@ -316,8 +316,9 @@ module avc_slice_merge #(
     logic        b_permit;
     logic [1:0]  b_status;
 
-    assign b_chunk = chunk[b_owner];
-    assign b_error = error[b_owner];
+    // Read an index past the last entry as zero
+    assign b_chunk = (b_owner < 5'(MERGE_ENTRIES)) ? chunk[b_owner] : 64'd0;
+    assign b_error = (b_owner < 5'(MERGE_ENTRIES)) ? error[b_owner] : 1'b0;
     assign b_portbit = b_request[4:0];
     assign b_read = b_request[5];
     assign b_write = b_request[6];
