@@ -6,3 +6,4 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 SIGNOFF ?= signoff
 THREADS ?= 8
+include tools/sim.mk
