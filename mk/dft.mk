@@ -1,6 +1,5 @@
 # Scan shift and four-state reset simulations
 
-include tools/sim.mk
 
 DFT_BUILD := $(BUILD)/dft
 DFT_CASES := $(DFT_BUILD)/selftest
