@@ -19,7 +19,7 @@ SLICE_ABS := $(abspath $(SLICE_BUILD))
 SLICE_STAMPS := $(SLICE_BUILD)/stamps
 SLICE_NETLIST := $(SLICE_BUILD)/synth/avc_slice.v
 SLICE_LOGS := $(SLICE_BUILD)/logs
-SLICE_RUN = SLICE_BUILD=$(SLICE_ABS) $(PNR) -threads $(SLICE_THREADS) -exit
+SLICE_RUN = SLICE_BUILD=$(SLICE_ABS) $(call PNR_SCRIPT,$(SLICE_THREADS))
 
 # Write a checksum of a command line and of the files it reads, and touch the
 # stamp only when that changes, so that a stage runs again only when the
@@ -90,6 +90,31 @@ $(SLICE_BUILD)/6_place.odb: $(SLICE_STAMPS)/place.sum
 	$(call slice_stage,place)
 	@cat $(SLICE_BUILD)/reports/place_summary.rpt
 
+$(SLICE_STAMPS)/cts.sum: $(SLICE_BUILD)/6_place.odb FORCE
+	$(call slice_stamp,cts,flow/avc_slice/cts.tcl flow/common/report.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_BUILD)/6_place.odb)
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_STAMPS)/cts.sum
+	$(call slice_stage,cts)
+	@cat $(SLICE_BUILD)/reports/cts_summary.rpt
+
+$(SLICE_STAMPS)/global_route.sum: $(SLICE_BUILD)/7_cts.odb FORCE
+	$(call slice_stamp,global_route,flow/avc_slice/global_route.tcl flow/common/report.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_BUILD)/7_cts.odb)
+$(SLICE_BUILD)/8_global_route.odb: $(SLICE_STAMPS)/global_route.sum
+	$(call slice_stage,global_route)
+	@cat $(SLICE_BUILD)/reports/global_route_summary.rpt
+
+$(SLICE_STAMPS)/detail_route.sum: $(SLICE_BUILD)/8_global_route.odb FORCE
+	$(call slice_stamp,detail_route,flow/avc_slice/detail_route.tcl flow/common/report.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_BUILD)/8_global_route.odb)
+$(SLICE_BUILD)/9_detail_route.odb: $(SLICE_STAMPS)/detail_route.sum
+	$(call slice_stage,detail_route)
+	@cat $(SLICE_BUILD)/reports/detail_route_summary.rpt
+
+# Final database, DEF and netlist for sign-off
+$(SLICE_STAMPS)/final.sum: $(SLICE_BUILD)/9_detail_route.odb FORCE
+	$(call slice_stamp,final,flow/avc_slice/final.tcl flow/common/report.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_BUILD)/9_detail_route.odb)
+$(SLICE_BUILD)/10_final.odb: $(SLICE_STAMPS)/final.sum
+	$(call slice_stage,final)
+	@cat $(SLICE_BUILD)/reports/final_summary.rpt
+
 # Floorplan and scan check, on the stitched and on the placed slice
 $(SLICE_STAMPS)/check_%.sum: $(SLICE_BUILD)/%.odb FORCE
 	$(call slice_stamp,check,scripts/check_floorplan.py flow/avc_slice/settings.tcl $(SLICE_BUILD)/$*.def)
@@ -101,15 +126,39 @@ $(SLICE_BUILD)/reports/check_%.rpt: $(SLICE_STAMPS)/check_%.sum
 	@mv $@.new $@
 	@cat $@
 
-# Views for the top: the abstract, and a timing view of each corner in a
-# session of its own
-$(SLICE_STAMPS)/abstract.sum: $(SLICE_BUILD)/6_place.odb FORCE
-	$(call slice_stamp,abstract,flow/avc_slice/abstract.tcl $(SLICE_COMMON) $(SLICE_BUILD)/6_place.odb)
+# Layout stream, with the SRAMs as black boxes and the slice's pins drawn as
+# metal too
+SLICE_FINAL := $(SLICE_BUILD)/final
+SLICE_CELL_GDS := $(foreach vt,R L SL,$(SLICE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_STREAM_WORDS = --def $(SLICE_FINAL)/avc_slice.def --top avc_slice \
+	--tech $(SLICE_PLATFORM)/KLayout/asap7.lyt $(addprefix --lef ,$(SLICE_LEFS)) \
+	$(addprefix --cells ,$(SLICE_CELL_GDS)) --black-box fakeram_256x128 \
+	--pin-layers 19,20,30,40,50,60
+
+$(SLICE_STAMPS)/gds.sum: $(SLICE_BUILD)/10_final.odb FORCE
+	$(call slice_stamp,gds $(SLICE_STREAM_WORDS),flow/common/stream_gds.py $(SLICE_FINAL)/avc_slice.def)
+$(SLICE_FINAL)/avc_slice.gds: $(SLICE_STAMPS)/gds.sum
+	@echo "slice: stream"
+	@python3 flow/common/stream_gds.py $(SLICE_STREAM_WORDS) --out $@ > $(SLICE_LOGS)/gds.log 2>&1 || \
+		{ tail -n 30 $(SLICE_LOGS)/gds.log; echo "slice: stream failed, see $(SLICE_LOGS)/gds.log"; exit 1; }
+	@tail -n 3 $(SLICE_LOGS)/gds.log
+
+# Picture of the routed slice for the documents
+doc/images/avc_slice_routed.png: $(SLICE_BUILD)/10_final.odb
+	@echo "slice: picture"
+	@QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_FINAL)/avc_slice.def IMAGE_PNG=$@ IMAGE_LEFS="$(SLICE_LEFS)" IMAGE_WIDTH=400 IMAGE_MAX_BYTES=300000 \
+		openroad -threads $(SLICE_THREADS) -exit scripts/layout_image.tcl > $(SLICE_LOGS)/image.log 2>&1 || \
+		{ tail -n 30 $(SLICE_LOGS)/image.log; echo "slice: picture failed"; exit 1; }
+
+# Views for the top from the routed slice: the abstract, and a timing view
+# of each corner in a session of its own
+$(SLICE_STAMPS)/abstract.sum: $(SLICE_BUILD)/10_final.odb FORCE
+	$(call slice_stamp,abstract,flow/avc_slice/abstract.tcl $(SLICE_COMMON) $(SLICE_BUILD)/10_final.odb)
 $(SLICE_BUILD)/views/avc_slice.lef: $(SLICE_STAMPS)/abstract.sum
 	$(call slice_stage,abstract)
 
-$(SLICE_STAMPS)/timing_view_%.sum: $(SLICE_BUILD)/6_place.odb FORCE
-	$(call slice_stamp,timing_view $*,flow/avc_slice/timing_view.tcl $(SLICE_COMMON) constraints/avc_slice_func.sdc $(SLICE_BUILD)/6_place.odb)
+$(SLICE_STAMPS)/timing_view_%.sum: $(SLICE_BUILD)/10_final.odb FORCE
+	$(call slice_stamp,timing_view $*,flow/avc_slice/timing_view.tcl $(SLICE_COMMON) constraints/avc_slice_func.sdc $(SLICE_BUILD)/10_final.odb)
 $(SLICE_BUILD)/views/avc_slice_%.lib: $(SLICE_STAMPS)/timing_view_%.sum
 	@mkdir -p $(SLICE_LOGS)
 	@echo "slice: timing view $*"
@@ -117,7 +166,8 @@ $(SLICE_BUILD)/views/avc_slice_%.lib: $(SLICE_STAMPS)/timing_view_%.sum
 		{ tail -n 30 $(SLICE_LOGS)/timing_view_$*.log; echo "slice: timing view $* failed"; exit 1; }
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan-swap slice-global-place \
-	slice-scan-stitch slice-place slice-check slice-ci slice-lef slice-views
+	slice-scan-stitch slice-place slice-cts slice-global-route \
+	slice-detail-route slice-final slice-gds slice-image slice-check slice-ci slice-lef slice-views
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/2_pdn.odb
@@ -125,10 +175,17 @@ slice-scan-swap: $(SLICE_BUILD)/3_scan_swap.odb
 slice-global-place: $(SLICE_BUILD)/4_global_place.odb
 slice-scan-stitch: $(SLICE_BUILD)/5_scan_stitch.odb
 slice-place: $(SLICE_BUILD)/6_place.odb
+slice-cts: $(SLICE_BUILD)/7_cts.odb
+slice-global-route: $(SLICE_BUILD)/8_global_route.odb
+slice-detail-route: $(SLICE_BUILD)/9_detail_route.odb
+slice-final: $(SLICE_BUILD)/10_final.odb
+slice-gds: $(SLICE_FINAL)/avc_slice.gds
+slice-image: doc/images/avc_slice_routed.png
 slice-check: $(SLICE_BUILD)/reports/check_6_place.rpt
 slice-ci: $(SLICE_BUILD)/reports/check_5_scan_stitch.rpt
 slice-lef: $(SLICE_BUILD)/views/avc_slice.lef
 slice-views: slice-lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_BUILD)/views/avc_slice_$(corner).lib)
 
 TARGETS += slice-synth slice-floorplan slice-pdn slice-scan-swap slice-global-place \
-	slice-scan-stitch slice-place slice-check slice-ci slice-lef slice-views
+	slice-scan-stitch slice-place slice-cts slice-global-route \
+	slice-detail-route slice-final slice-gds slice-image slice-check slice-ci slice-lef slice-views

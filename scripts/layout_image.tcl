@@ -1,32 +1,28 @@
 # Layout picture of a DEF
 
-source [file join [file dirname [info script]] .. flow common platform.tcl]
-
-set def_file $::env(IMAGE_DEF)
-set png_file $::env(IMAGE_PNG)
-set extra_lefs [expr {[info exists ::env(IMAGE_LEFS)] ? $::env(IMAGE_LEFS) : ""}]
-
-# Read the views and the layout
-read_lef $tech_lef
-foreach lef $cell_lefs {
+# Read the technology, the cells and the blocks, then the layout
+foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
 }
-read_lef $sram_lef
-foreach lef $extra_lefs {
-    read_lef $lef
-}
-read_def $def_file
+read_def $::env(IMAGE_DEF)
 
-# Drop the power grid from this copy so that cells and macros show
+# Leave out the supply wires and pads, which would hide the cells and the signal routes. This
+# session only draws, and saves nothing.
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-        foreach swire [$net getSWires] {
-            odb::dbSWire_destroy $swire
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] { odb::dbBPin_destroy $pin }
         }
     }
 }
 
-set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.4}]
-save_image -resolution $resolution $png_file
-puts "layout_image: wrote $png_file"
-exit
+# Draw the whole die at a width that keeps the file small
+set image $::env(IMAGE_PNG)
+save_image -width $::env(IMAGE_WIDTH) $image.part.png
+file rename -force $image.part.png $image
+set bytes [file size $image]
+puts "image: wrote $image, $bytes bytes"
+if {$bytes > $::env(IMAGE_MAX_BYTES)} {
+    error "$image is $bytes bytes, over $::env(IMAGE_MAX_BYTES)"
+}

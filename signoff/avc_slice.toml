@@ -17,3 +17,43 @@ sdc = ["constraints/avc_slice_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# port budgets, functional mode; the scan entry comes before "*", which it loosens
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]           # spine budget at each side of a slice port
+output_ns = [0.0, 0.5]
+
+# port budgets, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# drivers and loads
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan chains stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# test_mode is a port of the abstract so that one scan wiring serves every slice copy
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no asynchronous reset, synchronizer or clock mux for test_mode to bypass; the top uses it at its reset synchronizers"

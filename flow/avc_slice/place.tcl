@@ -21,6 +21,7 @@ check_placement
 
 # Connect the supplies of the new buffers
 global_connect
+check_supplies
 
 estimate_parasitics -placement
 source $project_root/flow/common/report.tcl

@@ -10,6 +10,7 @@ set build_dir [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "$
 set report_dir $build_dir/reports
 set netlist $build_dir/synth/$design_name.v
 set sdc_func $project_root/constraints/avc_slice_func.sdc
+set sdc_shift $project_root/constraints/avc_slice_shift.sdc
 
 # Floorplan
 set target_utilization 0.53
@@ -66,3 +67,31 @@ set scan_not_last {*stage1*}
 # Placement
 set placement_density 0.62
 set placement_seed 1
+
+# Clock tree and repair after it, timed at the slow and fast corners. The
+# SRAMs' clock pins are left out of the tree and joined to its leaves.
+set repair_corners {SS FF}
+set sram_clock_pin clk
+set clock_min_layer M4
+set clock_max_skew 25
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set setup_margin 0
+set hold_margin 5
+
+# Routing
+set routing_adjustment 0.25
+set routing_rounds 200
+# After the repairs on global routes, one M3 gcell edge near (68, 70) um
+# stays one track over the adjusted capacity at any adjustment from 0.15 to
+# 0.25, with free tracks left on it. The detailed route is let through it.
+set routing_overflow_after_repair 1
+# Fill and decap cells in every threshold flavour, since a gap takes the
+# flavour of its neighbours
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${fill}_ASAP7_75t_$vt
+    }
+}
+set physical_cells [concat $fill_cells [list $tap_master]]

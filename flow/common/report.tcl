@@ -1,4 +1,4 @@
-# Placement reports
+# Layout reports
 
 # Write the worst paths and a summary of timing, area and cells
 proc report_placed_design {dir stage} {
@@ -48,6 +48,8 @@ proc report_placed_design {dir stage} {
     set tap_area 0.0
     set macros 0
     set macro_area 0.0
+    set fill 0
+    set fill_area 0.0
     set buffers 0
     set scan_flops 0
     set slvt 0
@@ -60,6 +62,9 @@ proc report_placed_design {dir stage} {
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             incr taps
             set tap_area [expr {$tap_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+            incr fill
+            set fill_area [expr {$fill_area + $area}]
         } else {
             incr cells
             set cell_area [expr {$cell_area + $area}]
@@ -85,6 +90,16 @@ proc report_placed_design {dir stage} {
     report_line $summary [format "setup_wns_ps         %.1f" [worst_slack -max]]
     report_line $summary [format "setup_tns_ps         %.1f" [total_negative_slack -max]]
     report_line $summary [format "hold_wns_ps          %.1f" [worst_slack -min]]
+    report_line $summary [format "hold_tns_ps          %.1f" [total_negative_slack -min]]
+    set corners [lmap scene [sta::scenes] { $scene name }]
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            report_line $summary [format "setup_wns_%s_ps      %.1f" $corner [worst_slack -max -corner $corner]]
+            report_line $summary [format "setup_tns_%s_ps      %.1f" $corner [total_negative_slack -max -corner $corner]]
+            report_line $summary [format "hold_wns_%s_ps       %.1f" $corner [worst_slack -min -corner $corner]]
+            report_line $summary [format "hold_tns_%s_ps       %.1f" $corner [total_negative_slack -min -corner $corner]]
+        }
+    }
     report_line $summary [format "std_cells            %d" $cells]
     report_line $summary [format "std_cell_area_um2    %.1f" $cell_area]
     report_line $summary [format "buffers              %d" $buffers]
@@ -92,6 +107,8 @@ proc report_placed_design {dir stage} {
     report_line $summary [format "slvt_cells_pct       %.2f" [expr {100.0 * $slvt / $cells}]]
     report_line $summary [format "taps                 %d" $taps]
     report_line $summary [format "tap_area_um2         %.1f" $tap_area]
+    report_line $summary [format "fill_cells           %d" $fill]
+    report_line $summary [format "fill_area_um2        %.1f" $fill_area]
     report_line $summary [format "macros               %d" $macros]
     report_line $summary [format "macro_area_um2       %.1f" $macro_area]
     report_line $summary [format "core_area_um2        %.1f" $core_area]
@@ -114,4 +131,27 @@ proc path_group_name {name} {
 
 proc compare_group {groups a b} {
     expr {[lindex [dict get $groups $a] 1] < [lindex [dict get $groups $b] 1] ? -1 : 1}
+}
+
+# Write the clock tree's latency and skew at each corner
+proc report_clock_tree {dir stage} {
+    set file $dir/${stage}_clock.rpt
+    file delete $file
+    set buffers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf* [$inst getName]] || [string match clkload* [$inst getName]]} {
+            incr buffers
+        }
+    }
+    report_line $file "Clock tree cells: $buffers"
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        report_line $file [format "mean register clock arrival at %s: %.1f ps" $corner [mean_clock_arrival clk $corner]]
+    }
+    report_clock_latency -digits 1 >> $file
+    report_clock_skew -digits 1 >> $file
+    report_clock_skew -hold -digits 1 >> $file
+    set channel [open $file]
+    puts [read $channel]
+    close $channel
 }
