@@ -64,7 +64,7 @@ to R14.
        still reads the programmed value.
      - high
      - The memory controller's fetch front end is reset with ``rst_n``.
-       The core reloads its configuration before it returns credits.
+       The core reloads its configuration before the request ports open.
      - Run core_reset
    * - R6
      - A hard-failed tag bit gives a correctable syndrome on every read, so
@@ -139,13 +139,16 @@ to R14.
      - high
      - ``CTRL.TABLE_VALID``, reset by ``apb_presetn``, keeps the request
        ports closed until it is set. Base writes are refused while it is
-       set, and every rise runs a full clear before the ports open.
+       set, and a rise runs a full clear before the ports open. After a
+       core reset the initialization walk stands in for the clear.
      - Runs table_valid and apb_reset
 
-The first review also checked these points and found them sound: the
-eight-cycle hit path, the fetch address arithmetic, the 27-bit way word, an
-all-zero word as a valid codeword, the area and outline estimate, the pin
-counts on the west, east and north edges against their tracks, M6 crossings
-over the tag SRAM, the wire from the spine to the farthest pair (about 350
-ps), the compare and select path (about 580 of 840 ps), the pass-through
-segments, and the skew between corners across the levels (about 30 ps).
+The first review also checked these points and found them sound: the hit
+path (``rsp_valid`` at edge 8), the fetch address arithmetic, the 27-bit way
+word, an all-zero word as a valid codeword, the area and outline estimate,
+the pin counts on the west, east and north edges against their tracks, M6
+crossings over the tag SRAM, the wire from the spine to the farthest pair
+(about 350 ps), the compare and select path (about 580 of 840 ps), the
+pass-through segments, and the skew between corners across the levels
+(about 30 ps). The measured outlines of the specification, section
+Floorplan and clocking, have since replaced the area and outline estimate.

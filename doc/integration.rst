@@ -1,8 +1,8 @@
 Pipestone-AVC integration notes
 ===============================
 
-``avc_top`` is delivered as a hard macro of about 304 by 517 um (an
-estimate until the first synthesis) that holds eight ``avc_slice`` macros.
+``avc_top`` is delivered as a hard macro of 326.160 by 557.820 um that
+holds eight ``avc_slice`` macros of 127.872 by 128.520 um.
 You connect it to the CXL port transaction layers on the west, to the
 memory controller's fetch front end on the east, to the fabric manager and
 the APB bus on the north, and it carries the memory controller's 576-bit
@@ -33,7 +33,9 @@ The slices block M1 to M6 over their area, so top signals reach the spine
 only through the channels between slice rows or over the spine itself. The
 request and response pins and the clock therefore sit on the west edge in
 the middle channel, and the fetch pins on the east edge in the same
-channel. Pins on an edge use every second track of its two pin layers.
+channel. The pin sites below count every second track of an edge's two pin
+layers over its span. Each pass-through bus must lie on one layer, so it
+takes every M5 track, 576 pins in about 28 um.
 
 .. list-table::
    :header-rows: 1
@@ -44,27 +46,27 @@ channel. Pins on an edge use every second track of its two pin layers.
      - Pins
      - Layers
      - Pin sites
-   * - West, middle channel (12 um)
+   * - West, middle channel (11.8 um)
      - ``req*``, ``rsp*``, ``clk``, ``rst_n``
      - 146
      - M4, M6
-     - 218
-   * - East, middle channel (12 um)
+     - 215
+   * - East, middle channel (11.8 um)
      - ``fetch_req_*``, ``fetch_rtn_*``
      - 116
      - M4, M6
-     - 218
-   * - North, over the spine (70 um)
+     - 215
+   * - North, over the spine (70.4 um)
      - ``pass_out``, ``shootdown_*``, ``apb_*``, ``scan_*``,
        ``test_mode``
      - 716
      - M5, M7
-     - 1,275
-   * - South, over the spine (70 um)
+     - 1,283
+   * - South, over the spine (70.4 um)
      - ``pass_in``
      - 576
      - M5, M7
-     - 1,275
+     - 1,283
 
 The pass-through bits keep the same order on both edges, so ``pass_in[i]``
 and ``pass_out[i]`` stand at the same horizontal position.
@@ -151,11 +153,12 @@ Layers and power
 The block uses M1 to M9, so no chip signal can cross it.
 
 The block is fed on M9 through 16 um pad-sized strap segments at a 40 um
-pitch, 52 for VDD and 52 for VSS, which stand for the chip's bumps. The chip
-must provide bumps at those places. The 3% IR-drop limit per rail, measured
-from the block's M9 pins, is shared as 2.5% to the top and 0.5% to each
-slice. The chip's own drop above those pins is not part of it. The figure
-uses 4 mW per SRAM macro, an estimate.
+pitch, 56 for VDD and 56 for VSS, which stand for the chip's bumps. The chip
+must provide bumps at those places (``make top-bumps`` writes their
+positions). The 3% IR-drop limit per rail, measured from the block's M9
+pins, is shared as 2.5% to the top and 0.5% to each slice. The chip's own
+drop above those pins is not part of it. The figure uses 4 mW per SRAM
+macro, an estimate.
 
 Hand-off views
 --------------

@@ -431,6 +431,9 @@ transaction tag. The table gives the outcome wherever requests meet.
    * - Fetch in flight for a chunk in the range
      - Its data is dropped and the chunk is fetched again, which counts as
        a miss. The requests parked on it are answered from the new data.
+       A request accepted before the handshake that misses on the chunk
+       after the barrier owns a fetch of its own, so two fetches of the
+       chunk can be out at once. Both return the new bitmap.
    * - Fill returned for a chunk in the range, not yet installed
      - It answers the requests parked on it, which were all accepted before
        the handshake, and is never installed.
@@ -527,9 +530,10 @@ After reset ``TABLE_VALID`` is 0 and the request ports are closed. You
 write ``TABLE_BASE_LO`` and ``TABLE_BASE_HI`` and then set ``TABLE_VALID``.
 When the core sees the rise, it clears every cached chunk with an internal
 full-range shootdown, which neither pulses ``shootdown_done`` nor counts in
-``CNT_SHOOTDOWNS``, and then opens the request ports. Every rise that the
-core sees runs its own clear, and a pending clear goes ahead of a waiting
-shootdown. Writing 1 while ``TABLE_VALID`` is already 1 has no effect.
+``CNT_SHOOTDOWNS``, and then opens the request ports. A rise during a clear
+runs another clear after it, and the ports open only when the last one has
+completed. A pending clear goes ahead of a waiting shootdown. Writing 1
+while ``TABLE_VALID`` is already 1 has no effect.
 
 Clearing ``TABLE_VALID`` closes the request ports once the value reaches the
 core. Requests already accepted are answered and fetches in flight
@@ -549,13 +553,13 @@ Resets
      - Effect
    * - ``rst_n`` alone
      - ``req*_ready``, ``rsp*_valid``, ``fetch_req_valid``,
-       ``fetch_rtn_ready``, ``shootdown_ready`` and ``shootdown_done`` fall
-       as soon as ``rst_n`` is asserted. Accepted requests are never
-       answered, outstanding fetches are abandoned, and a shootdown in
-       progress gets no ``shootdown_done``, so the fabric manager must
-       issue it again. The counters restart from 0, and
-       ``STATUS`` shows the core in reset. The APB registers keep their
-       values.
+       ``fetch_rtn_ready``, ``shootdown_ready`` and ``shootdown_done`` are
+       low from the first cycle of ``rst_n``, forced by a reset
+       synchronizer beside the ports of each edge. Accepted requests are
+       never answered, outstanding fetches are abandoned, and a shootdown
+       in progress gets no ``shootdown_done``, so the fabric manager must
+       issue it again. The counters restart from 0, and ``STATUS`` shows
+       the core in reset. The APB registers keep their values.
    * - ``apb_presetn`` alone
      - The registers return to their reset values. The core keeps its
        copy until the APB domain leaves reset and then loads
@@ -566,16 +570,20 @@ Resets
 The shortest reset pulse is one period of its clock, with the clock
 running. No port accepts a transfer while the logic behind it is in reset
 or initializing. After ``rst_n`` is released the slices clear their arrays
-(256 cycles) and the core reloads the configuration. If ``TABLE_VALID`` is
-1, the request ports then open without a further clear, because the walk
-has already emptied the arrays. ``fetch_rtn_ready`` and ``shootdown_ready``
-follow the end of initialization. A request offered in the first cycle of
-``req*_ready`` is accepted, misses and is fetched from the programmed base.
+(256 cycles) and the core reloads the configuration. The request ports open
+once both are done and ``TABLE_VALID`` is 1. The reload runs no full clear,
+because the walk has already zeroed every way. ``fetch_rtn_ready`` and
+``shootdown_ready`` follow the end of initialization. A request offered in
+the first cycle of ``req*_ready`` is accepted, misses and is fetched from
+the programmed base.
 
-After ``apb_presetn`` is released, an APB transfer is held with
-``apb_pready`` low until the synchronized reset has ended, and then
-completes normally. The request ports stay closed until you program the
-base and set ``TABLE_VALID`` again.
+``apb_pready`` comes from a register, which the synchronized APB reset
+clears, and not from the reset synchronizer. A transfer can therefore still
+complete up to the second ``apb_pclk`` edge after ``apb_presetn`` is
+asserted, and the registers are reset after it. A transfer whose setup
+phase falls in the synchronized reset is held with ``apb_pready`` low until
+the reset has ended, and then completes normally. The request ports stay
+closed until you program the base and set ``TABLE_VALID`` again.
 
 The memory controller's fetch front end must be reset with ``rst_n``,
 because a return of a fetch issued before the reset would otherwise be

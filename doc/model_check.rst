@@ -290,7 +290,7 @@ beside each fault number gives the error that it must produce.
      - Request answered by another owner's fill
      - R13
    * - P7
-     - A stale entry is never matched, as the specification now reads
+     - A stale entry is never matched, the rule of the RTL
      - Two fetches of one chunk
      - new
 
@@ -302,18 +302,35 @@ therefore delays no lookup at the pipeline's timing, and it matters only
 for ``sd_done``. The message model, in which answers may take any time,
 shows why the wait is still needed.
 
+P7 breaks only the model's count of one fetch per chunk. With ``FAULT`` set
+to 7 and the invariant ``one fetch per chunk`` deleted, the pipeline model
+finds no error in 1,273,312 states and reaches every cover. That run is not
+part of ``make model``. Case 9 of Model-derived testbench cases follows the
+model's rule 3 and expects B and C to park behind A with no second fetch.
+The RTL gives a lookup of B or C a second fetch while A's first fetch is
+out, so that case's outcome must change to match section Rules for the
+specification, item 3.
+
 Rules for the specification
 ---------------------------
 
 The models confirm the fixes of design review findings R2, R3, R4, R12,
-R13 and R14, since dropping any of them makes one of the models fail. They also
-needed the following rules, which the specification must state:
+R13 and R14, since dropping any of them makes one of the models fail. They
+also needed the following rules. The specification states each one as the
+RTL implements it, in section Slice or Shootdown. Where the RTL takes
+another course that is still safe, the item says how it relates to the
+model's rule.
 
 #. A slice pulses ``sd_done``, and issues its first lookup behind the
    barrier, only when the walk is over, the lookup pipeline is empty and
    the merge buffer is empty. Waiting until every earlier request is
    answered is not enough, because an entry that has answered all its
-   requests but is not yet freed can still be matched (M7).
+   requests but is not yet freed can still be matched (M7). The RTL waits
+   for the walk, the empty pipeline and every request ahead of the barrier
+   answered, not for an empty merge buffer. That is safe because it never
+   matches a stale entry (rule 3). The entries still live then are stale,
+   uncorrectable, outside the range, or owners created after the barrier,
+   whose fetch left after it.
 #. A rise of ``TABLE_VALID`` while a full clear runs requests another full
    clear, and the request ports stay closed until the last requested clear
    has completed (M8).
@@ -322,7 +339,10 @@ needed the following rules, which the specification must state:
    because of the first rule. If no lookup may match it, as the
    specification now reads, a lookup that is still in the pipeline at the
    barrier owns a second fetch of the chunk while the stale owner's fetch
-   is out (P7).
+   is out (P7). The RTL follows P7 and never matches a stale entry. Two
+   fetches of one chunk can then be out in one slice, and both answers are
+   correct, because the stale owner answers only requests ahead of the
+   barrier and the new owner's fetch leaves after it.
 #. An owner is not freed at an edge at which a lookup parks on it (P2).
 #. Park or own is decided at edge 6 against the entries as they stand at
    that edge. Of a pair, the older lookup decides first, and the younger
@@ -331,21 +351,33 @@ needed the following rules, which the specification must state:
    marks only owners whose install has not started, and the walk starts
    only after a started install has written. In the cycle in which the
    barrier reaches the head of the queue, no install starts for an entry
-   that it marks.
+   that it marks. The RTL counts an owner as installed only once its
+   install has written, and marks every owner in the range that is not
+   installed. An install under way for a marked owner writes nothing, and
+   one that writes in the marking cycle is cleared by the walk, which
+   starts only when the sequencer is idle.
 #. A stale owner whose fetch is out drops the returned data and fetches
    again. That second fetch clears the stale flag, because it leaves after
    the barrier, so its fill is installed like any other. An owner whose
    fetch has not yet been sent is marked as well, and fetches once more.
+   In the RTL the owner stays stale after either fetch, so its fill
+   answers the parked requests and is never installed, and the next miss
+   fetches the chunk again.
 #. An uncorrectable fill answers exactly the entries that record its owner
    and is freed once it has answered. A new owner of the same chunk may
    exist beside it, so the ownership rule is one fetch out per chunk and
-   slice, not one owner.
+   slice, not one owner. In the RTL, because of rule 3, even that holds
+   only while no shootdown runs.
 #. A fill is answered one request a cycle, starting in the cycle after it
    arrives. A hit at edge 6 keeps its channel's output lane, and a fill's
-   answer waits for a free lane.
+   answer waits for a free lane. The RTL registers the fill and selects
+   each answer a cycle ahead of its output, so its first answer leaves a
+   few cycles later than in the model. An answer that has waited a cycle
+   holds lookups from the queue back for one cycle.
 #. A fill return is matched to its owner only by the owner FIFO's entry
    index. A return to an entry that is not an owner with a fetch out is an
-   error, which the RTL should assert.
+   error, which the RTL should assert. The RTL ignores such a return and
+   has no assertion for it.
 
 What the models leave out
 -------------------------

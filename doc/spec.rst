@@ -89,12 +89,14 @@ request is accepted at its port.
      - top, egress
      - Per-channel round robin over the eight slices, ``rsp_valid``
 
-An uncontended hit raises ``rsp_valid`` at edge 8, so with ``rsp_ready``
-high its response handshake takes place at edge 9. That leaves three cycles
-against the 12-cycle bound of the block implementation specification,
-section Function. The spare cycles are kept for timing
-repair inside the slice. The spine paths cannot be pipelined deeper,
-because the bound allows only one cycle each way to the farthest pair.
+An uncontended hit raises ``rsp_valid`` 8 cycles after its acceptance edge,
+and with ``rsp_ready`` high its response handshake takes place at edge 9.
+The testbench measures exactly this (``hit_latency_cycles`` = 9 in the
+latency run of ``make bench``). That leaves three cycles to spare against
+the 12-cycle bound of the block implementation specification, section
+Function, and they are kept for timing repair inside the slice. The spine
+paths cannot be pipelined deeper, because the bound allows only one cycle
+each way to the farthest pair.
 
 Flow control between the spine and the slices uses credits, because a ready
 signal cannot cross a cycle of wire and return within the cycle. The credit
@@ -244,21 +246,29 @@ request (transaction tag, checks, port bit, channel) with its chunk key, an
 owner flag, the index of its owner, a stale flag and the fill state. The
 first entry for a chunk owns the fetch and holds the returned chunk.
 
-The park-or-own decision is taken at the stage where the entry is written,
-against every live entry and the keys of older lookups still in the
-pipeline. A compare made when the lookup is issued would be several cycles
-old by then, and it would create a second owner or strand a request behind
-a fill that has already answered. A parked entry records its owner's index,
-and a fill answers exactly the entries that point at its owner. An owner is
-freed only by its own return.
+The park-or-own decision is taken at edge 6, where the entry is written,
+against every entry as it stands at that edge. The key compare is made a
+stage earlier and registered. An entry that the lookup ahead writes while
+that compare is made is compared with the key of that lookup instead. A
+compare made when the lookup is issued would be several cycles old by then,
+and it would create a second owner or strand a request behind a fill that
+has already answered. In a pair the older lane decides first. When both
+miss on a chunk that has no live owner, the older one owns the fetch and
+the younger parks on the entry that the older one writes at the same edge.
+A parked entry records its owner's index, and a fill answers exactly the
+entries that point at its owner. An owner is freed only after its own
+return, and never at an edge at which a lookup parks on it.
 
 A fill is checked and corrected in the top by the (72,64) code and broadcast
-to all slices. The owning slice answers the parked requests of that chunk
-one a cycle. The fill stays matchable until its install and its answers are
-done, so a request that misses in that window is answered from it. An
-uncorrectable fill answers every parked request with table error, is never
-installed and is never matched by a new lookup. The next miss to that chunk
-owns a new fetch.
+to all slices. The owning slice answers the requests parked on it one a
+cycle, the lowest entry first. An answer takes its channel's output lane in
+a cycle in which no lookup response uses that lane, and an answer that has
+waited a cycle holds lookups from the queue back for one cycle. The fill
+stays matchable until its install and its answers are done, so a request
+that misses in that window is answered from it. An uncorrectable fill
+answers every parked request with table error, is never installed and is
+never matched by a new lookup. The next miss to that chunk owns a new
+fetch.
 
 Fill install
 ~~~~~~~~~~~~
@@ -294,32 +304,56 @@ accepted before the handshake is ahead of the shootdown, and every request
 accepted after it is behind.
 
 Each slice places the range in its queue as a barrier behind the requests
-that it already holds. When the range arrives, every merge entry whose
-segment lies in the range and that is not yet installed is marked stale,
-and it can no longer be matched by a lookup. An owner that a request ahead
-of the barrier creates later is not marked, because its fetch leaves after
-the barrier. A stale owner whose fetch is
-still out sends a new fetch when the old data returns and drops that data. A
-stale fill that has already returned answers its parked requests and is
-never installed.
+that it already holds. A request that reaches the slice in the same cycle as
+the range is behind it. In the cycle after the range arrives, every owner
+whose segment lies in the range and that is not yet installed is marked
+stale. An owner counts as installed once its install has written the set.
+An install still under way for an owner that is marked writes nothing, and
+a way written in the marking cycle itself is cleared by the walk. A stale
+owner is never matched by a new lookup and never installed. If its fetch is
+still out, the returned data is dropped and the chunk is fetched again, and
+the second fetch answers the requests parked on it. A stale fill that has
+already returned answers its parked requests, all of which are ahead of the
+barrier.
+
+A lookup ahead of the barrier that misses on a chunk with only a stale
+owner therefore owns a new fetch, and two fetches of one chunk can be out
+at once in one slice. Both answers are correct. The stale owner answers
+only requests ahead of the barrier, and the new owner is never marked,
+because its fetch leaves after the barrier and returns the new bitmap.
 
 Once the requests ahead of the barrier have been issued, the lookup pipeline
-is empty and no repair is pending, the slice walks all 256 sets of its tag
-SRAM. It clears every way whose segment lies in the range, and every way
-whose word has a nonzero syndrome, because a corrupted tag cannot be tested
-against the range. The segment ``K[22:7]`` follows from the tag and the set
-alone, with ``K[10:7] = set[7:4] ^ t[7:4] ^ t[11:8]``. The walk interleaves
-two sets (read ``s``, read ``s+1``, write ``s``, write ``s+1``), so it takes
-512 cycles with write data from the read register.
+is empty, no repair or second look is pending and the sequencer is idle,
+the slice walks all 256 sets of its tag SRAM. It clears every way whose
+segment lies in the range, and every way whose word has a nonzero syndrome,
+because a corrupted tag cannot be tested against the range. The segment
+``K[22:7]`` follows from the tag and the set alone, with
+``K[10:7] = set[7:4] ^ t[7:4] ^ t[11:8]``. The walk interleaves two sets
+(read ``s``, read ``s+1``, write ``s``, write ``s+1``), so it takes 512
+cycles with write data from the read register.
 
-Lookups behind the barrier wait until the walk is over and every request
-ahead of the barrier has been answered, including those parked on stale
-fills. The slice then pulses ``sd_done``. The top pulses ``shootdown_done``
-for one cycle after all eight slices are done and every response to a
-request accepted before the handshake has left the response ports. With no
-misses outstanding a full-range shootdown takes about 530 cycles from the
-first cycle of ``shootdown_valid`` to ``shootdown_done``, of which about 520
-pass between the barrier and ``sd_done``, against the 600-cycle bound.
+The slice pulses ``sd_done`` once the walk is over, the lookup pipeline is
+empty and every request ahead of the barrier has been answered, including
+those parked on stale fills. Its first lookup behind the barrier waits for
+the same three conditions and can be issued from the cycle of the pulse.
+Merge entries can still be live then, but none of them holds the old bitmap
+of a chunk in the range that a lookup can match. The top pulses
+``shootdown_done`` for one cycle after all eight slices are done and every
+response to a request accepted before the handshake has left the response
+ports. With no misses outstanding a full-range shootdown takes about 530
+cycles from the first cycle of ``shootdown_valid`` to ``shootdown_done``, of
+which about 520 pass between the barrier and ``sd_done``, against the
+600-cycle bound.
+
+A rise of ``TABLE_VALID`` runs the same sequence as an internal clear of
+segments 0 to ``0xFFFF``. The clear waits for no response, gives no
+``shootdown_done`` and is not counted, and a pending clear goes ahead of a
+waiting shootdown. The request ports stay closed from the rise until the
+clear has completed. A rise that the core sees after the clear's barrier
+has gone out runs another clear after it, and the ports stay closed until
+the last one completes. A rise before that barrier is covered by it. The
+first load of the configuration after a core reset runs no clear (section
+Clocks, resets and test).
 
 A range whose first segment is greater than its last is empty. It is still
 a barrier, walks and completes normally.
@@ -358,8 +392,10 @@ Top units
      - spine, two register rows
      - 576 bits, two stages, no reset, no clock gate
    * - Reset synchronizers
-     - beside each clock root
-     - Two stages each, then a registered reset tree
+     - beside each clock root and port group
+     - One for each domain, two stages each, then a registered reset tree,
+       and one more core synchronizer for each of the west, east and north
+       port groups
 
 The owner FIFO bounds the outstanding fetches to 32. Each slice may have two
 fetch requests waiting in the miss arbiter, and it starts with two miss
@@ -378,17 +414,39 @@ are active low, asserted asynchronously and released through a
 two-stage synchronizer (``avc_reset_sync``) in their own domain. Behind the
 synchronizer the core reset is distributed as a registered synchronous
 reset, and every other flop is a scan flop with a synchronous reset or
-none, because no ASAP7 scan flop has an asynchronous reset. The port
-handshake outputs are forced low by the synchronizer output as soon as
-``rst_n`` is asserted.
+none, because no ASAP7 scan flop has an asynchronous reset.
+
+The port handshake outputs of the core domain are forced low from the first
+cycle of ``rst_n``. Each edge has its own core-reset synchronizer beside its
+ports for this, so that the path from the synchronizer to the port stays
+short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Outputs forced low
+   * - West
+     - ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``
+   * - East
+     - ``fetch_req_valid``, ``fetch_rtn_ready``
+   * - North
+     - ``shootdown_ready``, ``shootdown_done``
+
+``apb_pready`` comes from a register alone and is not gated by the APB
+reset synchronizer, so no path runs from ``apb_presetn`` to ``apb_pready``.
+The register is cleared by the synchronized APB reset. A transfer whose
+setup phase falls in the synchronized reset is held with ``apb_pready`` low
+and taken up in its access phase once the reset has ended, and then
+completes normally.
 
 The shortest ``rst_n`` pulse is one ``clk`` period, with ``clk`` running.
 The synchronizer output falls at once and rises two edges after the release.
 Two register stages then carry the reset to the spine and to each slice,
 which leave reset together three edges after the synchronizer output
-rises, so even the
-shortest pulse holds them in reset for at least two edges. The same rule
-holds for ``apb_presetn`` with ``apb_pclk``.
+rises, so even the shortest pulse holds them in reset for at least two
+edges. The same rule holds for ``apb_presetn`` with ``apb_pclk``.
 
 A reset of one domain alone has these effects:
 
@@ -403,21 +461,21 @@ A reset of one domain alone has these effects:
   already accepted are answered, and the counters keep their values.
 
 No port accepts a transfer while the logic behind it is in reset or
-initializing. The request ports stay not ready until the core is out of
-reset, the walk is over, the configuration has been loaded,
-``TABLE_VALID`` is set and the clear that follows its rise is done.
-``fetch_rtn_ready`` and ``shootdown_ready`` stay low until the core is out
-of reset and initialized, and no APB transfer completes while the APB domain
-is in reset.
+initializing. The request ports open once the core is out of reset, the
+initialization walk is over, the configuration has been loaded and
+``TABLE_VALID`` is 1. The first load after a core reset runs no full clear,
+because the walk has already zeroed every way. ``fetch_rtn_ready`` and
+``shootdown_ready`` stay low until the core is out of reset and
+initialized.
 
-Every flop except the synchronizers is on a scan chain, and every clock
-gate is an ``ICGx*_ASAP7_75t_R`` behind the ``avc_clock_gate`` wrapper,
-with its test enable on ``scan_en``. The wrapper also enables the clock
-while its local synchronous reset is asserted, or a gated register would
-keep its power-up X through reset. ``test_mode`` bypasses both
-synchronizers, which stay off the chains. Each slice has four chains, and
-the top has ten, with no chain crossing between clock domains. In the
-``shift`` mode both clocks run at 10 ns.
+Every flop except those of the reset synchronizers is on a scan chain, and
+every clock gate is an ``ICGx*_ASAP7_75t_R`` behind the ``avc_clock_gate``
+wrapper, with its test enable on ``scan_en``. The wrapper also enables the
+clock while its local synchronous reset is asserted, or a gated register
+would keep its power-up X through reset. ``test_mode`` bypasses every reset
+synchronizer. Each slice has four chains, and the top has ten, with no
+chain crossing between clock domains. In the ``shift`` mode both clocks run
+at 10 ns.
 
 Throughput
 ----------
@@ -435,15 +493,16 @@ hits keeps about six entries reserved in flight, so two checks a cycle hold
 while no more than ``MERGE_ENTRIES`` - 6 entries are parked.
 ``MERGE_ENTRIES`` therefore sets how long a burst of misses a slice can
 absorb while it keeps answering hits, and no other figure of the block
-depends on it. It may be set from 8 to 24 and is chosen from the cell count
-of the synthesized slice. The RTL uses 24, because the slice stays below its
-estimate of about 26,000 cells at that size.
+depends on it. It may be set from 8 to 24. A trial synthesis of the slice
+gave 13,638 cells with 8 entries, 18,129 with 16 and 23,229 with 24, and the
+RTL uses 24, the setting nearest the estimate of 26,000 cells a slice. The
+final RTL gives 23,533 cells (section Slice outline).
 
 Floorplan and clocking
 ----------------------
 
-The figures in this section are estimates from the planned cell area until
-the first synthesis, which fixes the outline by the same rules.
+The sizes in this section are measured. Each names the make target or stage
+report that produced it.
 
 Slice outline
 ~~~~~~~~~~~~~
@@ -451,47 +510,126 @@ Slice outline
 The slice is a rectangle with every signal pin and its clock pin on the
 east edge, which faces the spine. The three SRAMs stand in a row along the
 west edge, mirrored so that their M4 pins face east, with ``u_data_ram1``
-outermost and ``u_tag_ram`` nearest the logic. Each
-has about 5 um in front of its pin edge for access and hold buffers, and
-wires cross the inner macros on M5 and M6. The queue, lookup pipeline and
-merge buffer fill the eastern part. The slice is placed R0 in the west
-column and MY in the east column, where the same abstract faces west, so
-pin heights and budgets are the same in both orientations.
+outermost and ``u_tag_ram`` nearest the logic. Each has about 5 um in
+front of its pin edge for access and hold buffers, and wires cross the
+inner macros on M5 and M6. The queue, lookup pipeline and merge buffer fill
+the eastern part. The slice is placed R0 in the west column and MY in the
+east column, where the same abstract faces west, so pin heights and budgets
+are the same in both orientations.
+
+The outline is derived from the synthesized netlist at 53% utilization
+(floorplan report of ``make slice-floorplan``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 20 35
+   :widths: 40 25 35
 
    * - Quantity
-     - Estimate
+     - Size
      - Rule
-   * - Standard cells
-     - 3,000 um2
-     - about 26,000 cells
+   * - Standard cells after synthesis
+     - 3,645 um2
+     - 23,533 cells
+   * - Scan flops
+     - 406 um2
+     - Added area of the scan versions of 5,570 flops
+   * - Placement growth
+     - 162 um2
+     - 4%
+   * - Taps
+     - 97 um2
+     - Estimate (86 um2 placed)
    * - Macros
      - 4,213 um2
      - 3 x 16.72 x 84 um
-   * - Slice area
-     - 13,600 um2
-     - (cells + macros) / 0.53
+   * - Core area
+     - 16,081 um2
+     - Sum / 0.53
+   * - Core
+     - 127.008 x 127.440 um
+     - Square, snapped to 0.432 and 2.16 um
    * - Slice outline
-     - 117 x 117 um
-     - square
+     - 127.872 x 128.520 um
+     - Margins of 0.432 and 0.540 um
    * - SRAM column
-     - 65 x 84 um
-     - 3 x (16.72 + 5) um wide
+     - 66.1 x 84 um
+     - 3 x (16.72 + 5.31) um wide
+
+Placed, the cells, taps and macros fill 52.78% of the core (``make
+slice-place``), and 54.07% after routing (final stage report of the slice).
+
+.. list-table:: Cells
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Estimate
+     - Synthesis
+     - Placed
+     - Routed
+   * - ``avc_slice``
+     - 26,000
+     - 23,533
+     - 25,783
+     - 27,358
+   * - ``avc_top``
+     - 15,000
+     - 16,361
+     - 23,043
+     - 26,322
+
+The counts come from ``make slice-synth`` and ``make top-synth``, ``make
+slice-place`` and ``make top-place``, and the final stage report of each
+level. They count standard cells without taps and fill, and the top's
+counts exclude the slices. The placed counts include the buffers of
+placement repair, and the routed counts also the clock trees and hold
+cells. The routed slice exceeds its estimate by 5%, mostly through hold
+buffers in front of the SRAM inputs. The top is over its estimate at every
+stage and stays below the sign-off limit of 30,000 cells. Its 6,896
+registers include the 2,560 flops of the response buffers (8 entries of 20
+bits for each slice and channel) and the 1,152 of the pass-through, and
+placement repair adds buffers on the long spine and pass-through nets.
 
 Top outline
 ~~~~~~~~~~~
 
-The top is two slice columns and a spine, about 117 + 70 + 117 = 304 um
-wide, and 1.7 times that tall, about 517 um. The height holds four slice
-rows (468 um), three channels of at most 12 um (36 um), and strips of about
-6 um at the north and south edges. The spine is about 70 um wide. Its width
-is set by the vertical wires it carries rather than by its cells. At its
-busiest height it carries the 576-bit pass-through and about 230 signals
-for each of the four slices beyond, about 1,500 wires, and M3, M5 and M7
-offer about 4,500 tracks across 70 um.
+The top is two slice columns and the spine, and four slice rows with three
+channels between them and a strip at the north and south edges. The
+floorplan report of ``make top-floorplan`` gives these sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Quantity
+     - Size
+     - Rule
+   * - Width
+     - 326.160 um
+     - 2 x 127.872 + 70.416 um
+   * - Height
+     - 557.820 um
+     - 4 x 128.520 + 3 x 11.832 + 4.032 + 4.212 um
+   * - Area
+     - 181,939 um2
+     - Height over width 1.710
+   * - Spine
+     - 70.416 um
+     - From the wire count below, on a 0.432 um step
+   * - Channels
+     - 11.832 um
+     - At most 12 um, pairs stacked on the M4 and M6 track grid
+   * - Edge strips
+     - 4.032 um south, 4.212 um north
+     - Room for the bus pins
+
+The spine width is set by the vertical wires it carries rather than by its
+cells. About 1,400 wires cross its centre on M5 and M7: the 576-bit
+pass-through, the request and response lanes of four slices, the fill
+return and the shootdown broadcast. Those layers give 36 tracks a
+micrometre, and with 60% of them usable beside the power grid and the
+spine's cells the wires need about 64 um. The rest of the 70 um holds the
+pass-through register rows.
 
 Routing layers M1 to M7 are vertical on odd and horizontal on even numbers.
 The slices block M1 to M6, so no top signal can cross a slice horizontally.
@@ -501,39 +639,60 @@ channel. The pass-through, shootdown, APB and scan pins sit on the north
 and south edges over the spine. The integration notes, section Pin plan,
 give the pin counts against the tracks.
 
-The pass-through registers stand in two rows at about 27% and 73% of the
-height (about 140 um and 377 um from the south edge). An edge segment loses
-the 320 ps budget of the neighbour outside it, which leaves about 520 ps
-for its wire (909 - 320 - 27 ps, less about 40 ps of setup or
-clock-to-output), against about 800 ps for the middle segment. Repeated
-wire delay grows in proportion to length, so the rows belong where an edge
-segment is 0.65 times as long as the middle one, at 0.65 / (1 + 2 x 0.65)
-= 28% of the height from each edge. At 27% the edge
-segments are 140 um long and the middle one 237 um, about 210 ps and 360 ps
-of wire, so every segment keeps more than 300 ps of slack.
+The pass-through registers stand in two bands 7.3 um tall, centred at 27.0%
+and 73.0% of the height (147.2 to 154.4 um and 403.7 to 410.9 um from the
+south edge, ``make top-place``). An edge segment loses the 320 ps budget of
+the neighbour outside it, which leaves about 520 ps for its wire
+(909 - 320 - 27 ps, less about 40 ps of setup or clock-to-output), against
+about 800 ps for the middle segment. Repeated wire delay grows in proportion to
+length, so the rows belong where an edge segment is 0.65 times as long as
+the middle one, at 0.65 / (1 + 2 x 0.65) = 28% of the height from each
+edge. At 27% the edge segments are about 151 um long and the middle one
+257 um, about 230 ps and 390 ps of wire, so every segment keeps about
+290 ps of slack or more.
 
 Power
 ~~~~~
 
 Slices route M1 to M6 and carry their grid up to M6 straps, which are their
-supply pins. The top joins them from M7 straps over the slices. The top
-routes signals on M1 to M7 and carries power on M8 and M9. It is fed on M9
-through pad-sized strap segments that stand for the chip's bumps, at the
-pitch given in the integration notes, section Layers and power. The three
-SRAMs of a slice draw about 12 mW (4 mW each, an estimate) in 65 by 84 um,
-over 2 W/mm2, so single feed points would drop more than the whole limit
-over the SRAM columns. The 3% IR-drop limit is therefore shared as 0.5% to
-the slice, whose own drop from its M6 pins is about 0.2%, and 2.5% to the
-top.
+supply pins. The top routes signals on M1 to M7, and its grid rises from
+M7 straps to M8 and M9 (``make top-pdn``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Layer
+     - Straps
+     - Use
+   * - M7
+     - 0.544 um wide, one VDD and one VSS strap every 5.4 um
+     - Cross the slices and join their M6 straps
+   * - M8
+     - 1.6 um wide, one VDD and one VSS strap every 5.4 um
+     - Spread the current over the die
+   * - M9
+     - Pads of 16 um at a 40 um pitch, 56 VDD and 56 VSS
+     - Stand for the chip's bumps
+
+The three SRAMs of a slice draw about 12 mW (4 mW each, an estimate) in 66
+by 84 um, over 2 W/mm2, so single feed points would drop more than the
+whole limit over the SRAM columns. The 3% IR-drop limit is therefore shared
+as 0.5% to the slice, whose own drop from its M6 pins is estimated at
+about 0.2%, and 2.5% to the top. At placement the top's drop is estimated
+at 1.87% of 0.63 V on each rail (``make top-place``). The estimate assumes
+26 mW a slice, three SRAMs at 4 mW and about 14 mW of logic.
 
 Clock
 ~~~~~
 
-The top's clock enters at the west edge in the middle channel, runs to the
-spine centre and along a trunk up and down the spine, and taps each pair at
-the height of the slices' clock pins. The top tree reaches a slice's clock
-pin earlier than the top's own registers by the slice's insertion delay, so
-that the registers of both levels are clocked together.
+The top's clock trunk enters at the west edge in the middle channel, runs
+to the spine centre and up and down the spine, and taps each pair at the
+height of its slices' clock pins, y = 85.5, 225.9, 366.2 and 506.6 um. It
+reaches a slice's clock pin earlier than the top's own registers by the
+slice's insertion delay, so that the registers of both levels are clocked
+together. The mean register arrival inside the routed slice is about 173 ps
+at SS and 102 ps at FF (final clock report of the slice).
 
 .. list-table:: Skew budget
    :header-rows: 1
@@ -550,6 +709,9 @@ that the registers of both levels are clocked together.
      - 30 ps
    * - Total across both levels
      - 100 ps
+
+Over the registers of both levels the routed top measures 65.6 ps of skew
+at SS and 32.9 ps at FF (final stage report of the top).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -575,20 +737,20 @@ uncertainty, for the path between the pin and its register inside the top:
      - 320 ps
      - 562 ps
 
-The request and response pins sit in the middle channel, about 150 um from
+The request and response pins sit in the middle channel, about 160 um from
 the ingress and egress registers at the spine centre, so 472 ps is ample.
 
 The slice's own budgets follow from the farthest pair. Every slice port is
-registered on both sides, and every spine register that drives or captures
-a slice port stands at the spine centre. The farthest slice pin is about
-194 um above or below the centre and 35 um to the side, about 350 ps of
-repeated wire at SS. The top keeps 500 ps of each cycle for such a path:
-about 60 ps of clock-to-output (or 30 ps of setup) at its register, the
-350 ps of wire, and about 90 ps for repeater sizing and the skew between
-the levels. The slice keeps the other 909 - 500 - 27 = 382 ps for its port
-buffer, the wire to its register and that register's own setup or
-clock-to-output. Every budget has a minimum of 0 ns, and the budgets hold
-for all eight placements.
+registered on both sides, and the spine register at the other end is one
+cycle of wire away, about 350 ps of repeated wire at SS for the farthest
+pair. The top keeps 500 ps of each cycle outside the slice on every spine
+interface, inputs and outputs alike: about 60 ps of clock-to-output (or
+30 ps of setup) at its register, the 350 ps of wire, and about 90 ps for
+repeater sizing and the skew between the levels. The slice keeps the other
+909 - 500 - 27 = 382 ps for its port buffer, the wire to its register and
+that register's own setup or clock-to-output. Every budget has a minimum of
+0 ns, and the budgets must hold in all eight placements, which ``make
+slice-budgets`` measures.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
