@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=table_valid"
+      "+test=table_valid",
+      "+test=mixed"
     ],
     "instance": "dut.u_slice0"
   },

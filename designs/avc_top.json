@@ -76,13 +76,15 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=backpressure",
-      "+test=table_valid"
+      "+test=table_valid",
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/avc_ref_pkg.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "avc_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -18,6 +18,10 @@ BENCH_SOURCES = $(call bench_query,print(' '.join(d['files'] + d['bench']['files
 BENCH_PERIOD_NS = $(call bench_query,print(d['clocks'][0]['period_ns']))
 BENCH_CELLS := $(sort $(wildcard tb/cells/*.v))
 
+# Lists are rewritten on every call and keep their date while their text holds
+.PHONY: sim-refresh
+sim-refresh:
+
 $(SIM_BUILD)/files.f: $(BENCH_JSON) sim-refresh
 	@mkdir -p $(@D)
 	@test -n "$(BENCH_SOURCES)" || { echo "sim: no bench in $(BENCH_JSON)"; exit 1; }
@@ -36,9 +40,7 @@ $(SIM_BUILD)/verilator/V$(BENCH_TOP): $(SIM_BUILD)/files.f $(shell cat $(SIM_BUI
 		|| { tail -n 30 $(SIM_BUILD)/verilator_build.log; exit 1; }
 
 # Every run as sign-off runs it, from the project root with the clock period last
-.PHONY: bench sim sim-refresh
-sim-refresh:
-
+.PHONY: bench sim
 bench: $(SIM_BUILD)/verilator/V$(BENCH_TOP) $(SIM_BUILD)/runs.txt
 	@mkdir -p $(SIM_BUILD)/logs
 	@failed=0; total_start=$$(date +%s.%N); \
@@ -63,8 +65,8 @@ bench: $(SIM_BUILD)/verilator/V$(BENCH_TOP) $(SIM_BUILD)/runs.txt
 sim: $(SIM_BUILD)/files.f
 	@test -n '$(value SIM_RUN)' || { echo "sim: tools/tools.mk does not define SIM_RUN"; exit 1; }
 	@mkdir -p $(SIM_BUILD)/logs
-	$(call SIM_RUN,$(SIM_BUILD)/files.f,$(BENCH_TOP),$(SEED)) +test=$(TEST) +period_ns=$(BENCH_PERIOD_NS) \
-		2>&1 | tee $(SIM_BUILD)/logs/sim_$(TEST).log
+	$(call SIM_RUN,$(SIM_BUILD)/files.f,$(BENCH_TOP),$(SEED)) +test=$(TEST) +seed=$(SEED) \
+		+period_ns=$(BENCH_PERIOD_NS) 2>&1 | tee $(SIM_BUILD)/logs/sim_$(TEST).log
 	@tail -n 1 $(SIM_BUILD)/logs/sim_$(TEST).log | grep -qx "BENCH PASS"
 
 TARGETS += bench sim

@@ -187,6 +187,7 @@ module avc_tb;
   // Measurements
   bit window_active = 1'b0;
   longint window_accepted = 0;
+  longint window_channel[2] = '{0, 0};
   longint window_answered = 0;
   bit measure_latency = 1'b0;
   bit log_answers = 1'b0;
@@ -304,6 +305,8 @@ module avc_tb;
     end else begin
       reset_low_edges = 0;
       edges_since_release++;
+      if (edges_since_release <= INIT_EDGES && (fetch_rtn_ready !== 1'b0 || shootdown_ready !== 1'b0))
+        violation("fetch_rtn_ready or shootdown_ready is high while the slices initialize");
     end
 
     // Unknown control outputs
@@ -326,8 +329,10 @@ module avc_tb;
         if (ports_closed_expected)
           violation($sformatf("channel %0d accepted a request while the ports must be closed", c));
         scoreboard.accept(c, req_data[c], edge_count, current_item[c].exact, current_item[c].expected);
-        if (window_active)
+        if (window_active) begin
           window_accepted++;
+          window_channel[c]++;
+        end
         if (opened_since_reset && first_accept_after_open[c] < 0) begin
           first_accept_after_open[c] = edge_count;
           first_accept_word[c] = req_data[c];
@@ -467,9 +472,7 @@ module avc_tb;
       violation("apb_pready or apb_pslverr is unknown");
   end
 
-  //==========================================================================
   // Sequencing helpers
-  //==========================================================================
 
   task automatic cycles(int count);
     repeat (count) @(negedge clk);
@@ -802,9 +805,7 @@ module avc_tb;
                           memory.fetches_of(address_of(key)), count));
   endfunction
 
-  //==========================================================================
   // Runs
-  //==========================================================================
 
   // Both channels stream spread hits; gives the throughput figure and the power activity
   task automatic run_workload();
@@ -814,6 +815,7 @@ module avc_tb;
     logic [31:0] merges_before;
     int fetches_before;
     real rate;
+    realtime window_start_ns;
 
     standard_start();
     for (int i = 0; i < 384; i++)
@@ -838,9 +840,12 @@ module avc_tb;
     latency_high = 0;
     window_active = 1'b1;
     measure_latency = 1'b1;
+    window_start_ns = $realtime;
     cycles(WINDOW);
     window_active = 1'b0;
     measure_latency = 1'b0;
+    $display("FIGURE workload_window_start_ns %.1f", window_start_ns);
+    $display("FIGURE workload_window_end_ns %.1f", $realtime);
     rate = real'(window_accepted) / WINDOW;
     $display("workload: %0d accepted and %0d answered in %0d cycles, latency %0d to %0d cycles",
              window_accepted, window_answered, WINDOW, latency_low, latency_high);
@@ -882,6 +887,21 @@ module avc_tb;
       violation($sformatf("one hot chunk gives %.3f checks per cycle, below 2.0", rate));
     if (memory.fetches != fetches_before)
       violation("the hot chunk was fetched again during the window");
+
+    // Both channels keep a fair share when their slice is short of credits; symmetric load
+    // must not favour one channel by more than 55 to 45
+    rsp_ready_percent = '{50, 50};
+    cycles(200);
+    window_channel = '{0, 0};
+    window_active = 1'b1;
+    cycles(WINDOW);
+    window_active = 1'b0;
+    rsp_ready_percent = '{100, 100};
+    $display("hot_chunk: with rsp_ready at 50%%, channel 0 got %0d and channel 1 got %0d requests",
+             window_channel[0], window_channel[1]);
+    if (window_channel[0] * 100 < (window_channel[0] + window_channel[1]) * 45
+        || window_channel[1] * 100 < (window_channel[0] + window_channel[1]) * 45)
+      violation("one channel starves the other when their slice is short of credits");
     wait_drained(2000);
     check_counters();
   endtask
@@ -1152,23 +1172,28 @@ module avc_tb;
     shootdown_finish();
     wait_drained(3000);
 
-    // Every slice done while answers still wait in the collector for rsp0_ready
+    // Every slice done while answers still wait in the collector for rsp_ready, with eight
+    // answers from one slice on one channel and one from each other buffer
     for (int s = 0; s < 8; s++)
       spread.push_back(key_in_slice(s, 1));
     foreach (spread[i])
       queue_request(i % 2, single_check(spread[i], 1'b0));
     wait_drained(2000);
-    $display("shootdown_race: answers of every slice held behind rsp0_ready across a shootdown");
-    rsp_hold_low[0] = 1'b1;
-    for (int i = 0; i < 16; i++)
-      queue_request(0, single_check(spread[i % 8], 1'b1));
-    cycles(40);
-    shootdown_start(low + 16'd300, low + 16'd301);
-    while (edge_count < handshake_edge + 700)
-      @(negedge clk);
-    rsp_hold_low[0] = 1'b0;
-    shootdown_finish();
-    wait_drained(3000);
+    $display("shootdown_race: answers held behind rsp_ready across a shootdown, one heavy slice at a time");
+    for (int heavy = 0; heavy < 16; heavy++) begin
+      rsp_hold_low = '{1'b1, 1'b1};
+      for (int c = 0; c < 2; c++)
+        for (int s = 0; s < 8; s++)
+          for (int i = 0; i < (s == heavy % 8 && c == heavy / 8 ? 8 : 1); i++)
+            queue_request(c, single_check(spread[s], i % 2 == 1));
+      cycles(40);
+      shootdown_start(low + 16'd300, low + 16'd301);
+      while (edge_count < handshake_edge + 560)
+        @(negedge clk);
+      rsp_hold_low = '{1'b0, 1'b0};
+      shootdown_finish();
+      wait_drained(3000);
+    end
     check_counters();
   endtask
 
@@ -1181,7 +1206,7 @@ module avc_tb;
     logic [22:0] failing[$];
     int slice;
     int set;
-    int returns_before;
+    int uncorrectable_before;
     int fetches_before;
     bit later_fetch;
 
@@ -1214,15 +1239,14 @@ module avc_tb;
     wait_drained(3000);
     expect_fetches(burst, 1, "burst to one chunk");
 
-    // Thirty cold chunks of one slice fill the merge buffer with owners
-    slice = random.below(8);
-    for (int i = 0; i < 30; i++)
-      owners.push_back(key_in_slice(slice, 1));
-    $display("merge: 30 cold chunks in slice %0d with fills held", slice);
+    // Twenty-five cold chunks in every slice fill each merge buffer with owners
+    for (int i = 0; i < 200; i++)
+      owners.push_back(key_in_slice(i % 8, 1));
+    $display("merge: 25 cold chunks in every slice with fills held");
     memory.hold = 1'b1;
     foreach (owners[i])
       queue_request(i % 2, single_check(owners[i], 1'b0));
-    cycles(300);
+    cycles(400);
     foreach (owners[i])
       if (memory.fetches_of(address_of(owners[i])) > 1)
         violation($sformatf("chunk %06h fetched twice while its fill was held", owners[i]));
@@ -1261,6 +1285,29 @@ module avc_tb;
     if (memory.fetches != fetches_before)
       violation("the fifth chunk of a full set was evicted by the sixth");
 
+    // In every slice, merge entries freed and taken again while a fill, good or uncorrectable,
+    // still answers its parked requests, which slow response ports keep waiting
+    $display("merge: entries reused behind a fill with parked requests, in every slice");
+    memory.latency_min = 12;
+    memory.latency_max = 16;
+    rsp_ready_percent = '{30, 30};
+    for (int s = 0; s < 16; s++) begin
+      cold.delete();
+      for (int i = 0; i < 11; i++)
+        cold.push_back(key_in_slice(s % 8, 1));
+      if (s >= 8)
+        memory.corrupt(address_of(cold[0]), 3, 30);
+      for (int i = 0; i < 14; i++)
+        queue_request(i % 2, single_check(cold[0], i % 3 == 0));
+      for (int i = 1; i < 11; i++)
+        queue_request(i % 2, single_check(cold[i], i % 2 == 0));
+      wait_drained(2000);
+      if (s < 8)
+        expect_fetches(cold[0], 1, "chunk with parked requests");
+    end
+    rsp_ready_percent = '{100, 100};
+    cold.delete();
+
     // Back-to-back misses to one chunk with short fills
     cold.push_back(fresh_key(1));
     memory.latency_min = 1;
@@ -1275,13 +1322,13 @@ module avc_tb;
     memory.latency_min = 10;
     memory.latency_max = 20;
     memory.corrupt(address_of(failing[0]), 7, 51);
-    returns_before = memory.return_edges.size();
+    uncorrectable_before = memory.uncorrectable_returns;
     $display("merge: uncorrectable fill of chunk %06h under a stream", failing[0]);
     stream(failing);
     cycles(400);
     wait_drained(3000);
     later_fetch = memory.fetches_of(address_of(failing[0])) >= 2;
-    if (memory.uncorrectable_returns != 1)
+    if (memory.uncorrectable_returns != uncorrectable_before + 1)
       violation("the corrupted fill was not returned");
     if (!later_fetch)
       violation("no later fetch after the uncorrectable fill");
@@ -1293,6 +1340,11 @@ module avc_tb;
   // Error injection through ERR_INJECT and corrupted fetch returns
   task automatic run_errors();
     logic [22:0] key;
+    logic [22:0] bystander;
+    logic [22:0] neighbours[$];
+    logic [22:0] full_set[$];
+    int set;
+    int stuck_slice;
     logic [22:0] scrubbed[$];
     logic [22:0] fill_keys[$];
     logic [22:0] merge_keys[$];
@@ -1302,17 +1354,64 @@ module avc_tb;
 
     standard_start();
 
-    // Single tag bit: scrubbed on the next lookup
+    // Single tag bit: scrubbed on the next lookup; an install in another slice is untouched
     key = fresh_key(1);
     slice = hash_slice(key);
     $display("errors: tag bit 5 flipped in chunk %06h, slice %0d", key, slice);
     arm_injection(inject_value(slice, 0, 1'b0, 5, 1'b0));
+    bystander = key_in_slice((slice + 3) % 8, 1);
+    ask(1, single_check(bystander, 1'b0));
+    ask(0, single_check(bystander, 1'b1));
+    expect_fetches(bystander, 1, "install in another slice");
     ask(0, single_check(key, 1'b0));
     ask(1, single_check(key, 1'b1));
     ask(0, single_check(key, 1'b0));
     expect_fetches(key, 1, "scrubbed tag");
     tag_corrected_low += 1;
     tag_corrected_high += 1;
+
+    // In every slice a scrub and its second look with hits and two misses queued behind; the
+    // way field, which single mode ignores, names each way in turn, and four later installs
+    // into one set, whose chunks all hold 0 in the chosen bit, fill every way untouched
+    $display("errors: a scrub under load in every slice");
+    for (int s = 0; s < 8; s++) begin
+      neighbours.delete();
+      full_set.delete();
+      for (int i = 0; i < 8; i++) begin
+        neighbours.push_back(key_in_slice(s, 1));
+        if (i < 6)
+          queue_request(i % 2, single_check(neighbours[i], 1'b0));
+      end
+      wait_drained(1000);
+      do
+        set = empty_set();
+      while (set >> 8 != s);
+      while (full_set.size() < 4) begin
+        key = compose_key(3'(s), 8'(set % 256), 12'(random.next()));
+        if (chunk_now(key)[17] == 1'b0 && place_key(key, 4))
+          full_set.push_back(key);
+      end
+      key = key_in_slice(s, 1);
+      arm_injection(inject_value(s, 3 - s % 4, 1'b0, 17, 1'b0));
+      ask(1, single_check(key, 1'b1));
+      fetches_before = memory.fetches;
+      for (int i = 0; i < 40; i++)
+        queue_request(i % 2, single_check(i % 4 == 0 ? key : i == 1 ? neighbours[6] : i == 2 ? neighbours[7]
+                                          : neighbours[random.below(6)], random.chance(50)));
+      wait_drained(2000);
+      if (memory.fetches - fetches_before != 2)
+        violation($sformatf("a scrub under load in slice %0d with two misses caused %0d fetches", s,
+                            memory.fetches - fetches_before));
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (full_set[i])
+          queue_request(i % 2, single_check(full_set[i], pass == 1));
+        wait_drained(1000);
+      end
+      foreach (full_set[i])
+        expect_fetches(full_set[i], 1, "install after a single flip was used");
+      tag_corrected_low += 1;
+      tag_corrected_high += 10;
+    end
 
     // Single data bit: parity error, the chunk is fetched again
     key = fresh_key(1);
@@ -1327,26 +1426,58 @@ module avc_tb;
     data_parity_high += 1;
     check_counters(0);
 
-    // Stuck tag bit: every request is still answered and counted as a hard error
-    key = fresh_key(1);
-    slice = hash_slice(key);
-    $display("errors: tag bit 9 of way 2 stuck in slice %0d, chunk %06h", slice, key);
-    arm_injection(inject_value(slice, 2, 1'b0, 9, 1'b1));
-    ask(0, single_check(key, 1'b0));
-    for (int i = 0; i < 3; i++)
-      ask(i % 2, single_check(key, i == 1));
-    expect_fetches(key, 4, "stuck tag bit");
-    tag_hard_low += 3;
-    tag_hard_high += 3;
-    tag_corrected_low += 3;
-    tag_corrected_high += 3;
-    arm_injection(32'd0);
-    ask(1, single_check(key, 1'b0));
-    ask(0, single_check(key, 1'b1));
-    expect_fetches(key, 4, "stuck bit released");
-    tag_corrected_low += 1;
-    tag_corrected_high += 1;
-    check_counters(0);
+    // Stuck tag bit of way 3, then of way 2, in two slices in turn: every request is still
+    // answered and counted as a hard error, and a full set in each other slice, whose chunks
+    // all hold 0 in the chosen bit, is untouched
+    stuck_slice = random.below(8);
+    for (int pass = 0; pass < 2; pass++) begin
+      slice = (stuck_slice + 4 * pass) % 8;
+      key = key_in_slice(slice, 1);
+      $display("errors: tag bit 9 of way %0d stuck in slice %0d, chunk %06h", 3 - pass, slice, key);
+      full_set.delete();
+      for (int s = 0; s < 8; s++) begin
+        if (s == slice)
+          continue;
+        do
+          set = empty_set();
+        while (set >> 8 != s);
+        for (int i = 0; i < 4; i++) begin
+          do
+            bystander = compose_key(3'(s), 8'(set % 256), 12'(random.next()));
+          while (chunk_now(bystander)[9] != 1'b0 || !place_key(bystander, 4));
+          full_set.push_back(bystander);
+        end
+      end
+      for (int i = 0; i < full_set.size(); i++)
+        if (i % 4 < 2)
+          queue_request(i % 2, single_check(full_set[i], 1'b0));
+      wait_drained(1000);
+      arm_injection(inject_value(slice, 3 - pass, 1'b0, 9, 1'b1));
+      for (int i = 0; i < full_set.size(); i++)
+        if (i % 4 >= 2)
+          queue_request(i % 2, single_check(full_set[i], 1'b0));
+      wait_drained(1000);
+      ask(0, single_check(key, 1'b0));
+      for (int i = 0; i < 3; i++)
+        ask(i % 2, single_check(key, i == 1));
+      expect_fetches(key, 4, "stuck tag bit");
+      foreach (full_set[i])
+        queue_request(i % 2, single_check(full_set[i], 1'b1));
+      wait_drained(1000);
+      foreach (full_set[i])
+        expect_fetches(full_set[i], 1, "full set in another slice while a bit is stuck");
+      tag_hard_low += 3;
+      tag_hard_high += 3;
+      tag_corrected_low += 3;
+      tag_corrected_high += 3;
+      arm_injection(32'd0);
+      ask(1, single_check(key, 1'b0));
+      ask(0, single_check(key, 1'b1));
+      expect_fetches(key, 4, "stuck bit released");
+      tag_corrected_low += 1;
+      tag_corrected_high += 1;
+      check_counters(0);
+    end
 
     // Tag error in an in-range chunk, then a shootdown of that segment only
     key = fresh_key(1);
@@ -1436,10 +1567,14 @@ module avc_tb;
   task automatic run_core_reset();
     logic [22:0] pool[$];
     logic [31:0] value;
+    bit error;
+    longint release_edge;
+    logic [15:0] low;
 
     standard_start();
     for (int i = 0; i < 160; i++)
       pool.push_back(fresh_key(4));
+    low = pool[0][22:7];
     memory.latency_min = 40;
     memory.latency_max = 120;
     for (int pulse = 0; pulse < 2; pulse++) begin
@@ -1449,9 +1584,19 @@ module avc_tb;
                scoreboard.outstanding.size(), memory.pending.size());
       if (memory.pending.size() == 0 || scoreboard.outstanding.size() < 4)
         violation("nothing was in flight at the core reset");
-      #(period_ns * 0.4);
-      rst_n = 1'b0;
       if (pulse == 0) begin
+        // Assert rst_n while a counter read waits for the core; the read still completes
+        fork
+          apb_transfer(1'b0, ADDR_CNT_MISSES, '0, value, error);
+          begin
+            repeat (2)
+              @(posedge apb_pclk);
+            #1.3;
+            rst_n = 1'b0;
+          end
+        join
+        if (error && value !== 32'd0)
+          violation($sformatf("counter read cut by the core reset gives %08h with pslverr", value));
         cycles(60);
         apb_read(ADDR_CNT_MISSES, value, 1'b1);
         if (value !== 32'd0)
@@ -1459,10 +1604,20 @@ module avc_tb;
         apb_expect(ADDR_STATUS, 32'h8, 32'h9);
         cycles(40);
       end else begin
+        #(period_ns * 0.4);
+        rst_n = 1'b0;
         #(period_ns);
       end
       rst_n = 1'b1;
+      release_edge = edge_count;
       $display("core_reset: rst_n released at edge %0d", edge_count);
+
+      // A shootdown offered at once waits for the initialization
+      if (pulse == 1) begin
+        shootdown(low, low);
+        if (handshake_edge - release_edge <= INIT_EDGES)
+          violation($sformatf("shootdown accepted %0d cycles after the core reset", handshake_edge - release_edge));
+      end
       wait_open(3000);
       $display("core_reset: ports open %0d cycles after release", edges_since_release);
       cycles(20);
@@ -1706,9 +1861,7 @@ module avc_tb;
     check_counters();
   endtask
 
-  //==========================================================================
   // Run selection
-  //==========================================================================
 
   initial begin : run_selection
     longint seed;
