@@ -1,0 +1,29 @@
+Runs
+====
+
+This folder keeps the table of layout runs and a record of each run that
+decided something. Setup WNS and TNS are at SS (0.63 V, 100 C) with 5% OCV
+and 27 ps uncertainty. Hold is at FF after the clock tree and at SS before
+it, where clocks are still ideal. Area is the standard-cell area without
+fill, taps and macros. The records are :doc:`slice_layout` and
+:doc:`top_layout`. The sign-off runs are in :doc:`signoff_runs`.
+
+.. csv-table::
+   :header-rows: 1
+
+   "run", "level", "stage reached", "WNS ps", "TNS ps", "hold ps", "overflow", "DRC", "area um2", "what it decided"
+   "S2", "slice", "place", "-12.0", "-258", "+18.9", "", "", "3,324", "first RTL (16 entries); dont-use of the weak cells in every stage"
+   "S6", "slice", "place", "-36.6", "-9,753", "+20.7", "", "", "4,229", "MERGE_ENTRIES 24; every failing path starts at slice_id"
+   "S7", "slice", "place", "+13.4", "0", "+30.6", "", "", "4,226", "repair may use SLVT (7.2% of cells)"
+   "S9", "slice", "place", "+47.3", "0", "+28.1", "", "", "4,244", "slice number match registered in the RTL"
+   "S10", "slice", "clock tree", "+7.8", "0", "+5.3", "", "", "4,571", "SRAMs on one leaf net: 2,577 hold buffers"
+   "S11", "slice", "clock tree", "+16.0", "0", "+5.2", "", "", "4,402", "one clock buffer per SRAM: 564 hold buffers"
+   "S12", "slice", "global route", "", "", "", "7 edges", "", "", "slack-driven global route fails"
+   "S13", "slice", "global route", "+13.1", "0", "+5.2", "0 (1 after repair)", "", "4,453", "plain global route"
+   "S14", "slice", "GDS", "+20.4", "0", "+6.0", "0", "0", "4,453", "routed slice; sign-off: every layout and timing check passes"
+   "T2", "top", "place", "-104.1", "-104.1", "-8.3", "", "", "3,717", "apb_presetn reaches apb_pready through logic"
+   "T7", "top", "place", "-26.3", "-133.6", "-17.6", "", "", "4,047", "slice views of the 24-entry slice"
+   "T9", "top", "place", "-6.8", "-6.8", "+6.6", "", "", "4,136", "apb_pready from a register"
+   "T11", "top", "clock tree", "-99.4", "-218.3", "+7.1", "", "", "4,390", "trunk balanced to the slice insertion delay"
+   "T13", "top", "global route", "-5.3", "-5.3", "+8.4", "0", "", "", "hold repair with delay cells; cells under the limit"
+   "T15", "top", "GDS", "-14.9", "-14.9", "+7.8", "0", "0", "4,271", "routed slice views; scan_out[1] is the one miss"
