@@ -5,8 +5,9 @@ This folder keeps the table of layout runs and a record of each run that
 decided something. Setup WNS and TNS are at SS (0.63 V, 100 C) with 5% OCV
 and 27 ps uncertainty. Hold is at FF after the clock tree and at SS before
 it, where clocks are still ideal. Area is the standard-cell area without
-fill, taps and macros. The records are :doc:`slice_layout` and
-:doc:`top_layout`. The sign-off runs are in :doc:`signoff_runs`.
+fill, taps and macros. Each run that decided something has its record in
+this folder, in the slice layout runs, the top layout runs and the sign-off
+runs.
 
 .. csv-table::
    :header-rows: 1

@@ -29,14 +29,24 @@ proc clock_port {net} {
 
 proc pin_net {inst pin} { [$inst findITerm $pin] getNet }
 
-# Find the clock of the register that drives a net, or nothing for logic or a port
+# Find the clock of the register that drives a net, through buffers and inverters, or
+# nothing for logic or a port
 proc driving_clock {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
-            return [clock_port [pin_net $inst CLK]]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[regexp {^(SDFH|DFF)} $master_name]} {
+                return [clock_port [pin_net $inst CLK]]
+            }
+            if {[regexp {^(BUF|INV|HB)} $master_name]} {
+                set next [pin_net $inst A]
+            }
         }
+        if {$next eq "" || $next eq "NULL"} { return "" }
+        set net $next
     }
     return ""
 }

@@ -13,6 +13,8 @@ set netlist $build_dir/synth/$design_name.v
 set sdc_func $project_root/constraints/avc_top_func.sdc
 set slice_lef $::env(SLICE_LEF)
 set slice_lib_slow $::env(SLICE_LIB_SLOW)
+set slice_lib_fast [expr {[info exists ::env(SLICE_LIB_FAST)] ? $::env(SLICE_LIB_FAST) : ""}]
+set slice_clock_report [expr {[info exists ::env(SLICE_CLOCK_REPORT)] ? $::env(SLICE_CLOCK_REPORT) : ""}]
 set_thread_count $::env(THREADS)
 
 # Floorplan
@@ -51,6 +53,10 @@ set max_routing_layer M7
 # Power grid and bumps
 set bump_pitch 40.0
 set pad_size 16.0
+# A pad is slotted into straps, since M9 may be at most 2 um wide. The power grid generator
+# drops a strap closer than 2 um to the one beside it.
+set pad_slots 6
+set pad_slot_gap 2.0
 # Power of one slice for the drop estimate: three SRAMs at 4 mW and about 14 mW of logic,
 # scaled from the top's own cells; an estimate until the slice reports its own
 set slice_power 0.026
@@ -59,6 +65,41 @@ set supply_slow 0.63
 # Placement
 set placement_density 0.6
 set placement_seed 1
+
+# Clock tree
+# Trunk, leaves and delay cells are all of one flavour, so that their delays scale alike
+# from the slow to the fast corner and a balance struck at one corner holds at the other.
+set clock_flavour L
+set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { expr {"BUFx${size}_ASAP7_75t_$clock_flavour"} }]
+set trunk_buffer BUFx12f_ASAP7_75t_$clock_flavour
+set trunk_root_buffer BUFx16f_ASAP7_75t_$clock_flavour
+set slice_clock_buffer BUFx24_ASAP7_75t_$clock_flavour
+set clock_delay_buffer BUFx2_ASAP7_75t_$clock_flavour
+set clock_max_skew 30
+# A clock gate further than this from the centre of its registers is moved to them
+set gate_distance 20.0
+set clock_max_slew 50
+# Groups of registers, and the slice pins, are balanced to within this much at the slow corner
+set balance_tolerance 8
+set balance_rounds 4
+
+# Repair after the tree
+# Hold is padded a little past zero at the fast corner, for the difference between the
+# estimates and the extracted wires.
+set setup_margin 10
+set hold_margin 5
+# Hold repair may also use the delay cells, which the common bar on weak cells keeps out
+# elsewhere. Most hold misses of the top are at input ports, whose data may change at the
+# mean clock arrival, and need 40 to 80 ps at the fast corner: a chain of buffers there
+# costs two to three times the cells.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Routing
+# Clock nets stay on M4 and above, where the wires are wider apart. M8 and M9 carry power.
+set clock_min_routing_layer M4
+set global_route_adjustment 0.25
+# Fill takes each flavour, since the rows hold cells of all three and each needs its own implant
+set filler_cells [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # Read the views, then the netlist or an earlier stage
 proc load_stage {stage} {
@@ -84,10 +125,54 @@ proc load_constraints {} {
     global sdc_func platform_dir dont_use_layout
     read_sdc $sdc_func
     unset_case_analysis [get_ports scan_en]
+    # Freed, scan_en would be timed into the APB registers against the core period that
+    # bounds the functional crossings. The functional mode holds it at 0 and the shift mode
+    # times it, so the flow leaves its setup into the APB clock out.
+    set_false_path -setup -from [get_ports scan_en] -to [get_clocks apb_pclk]
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     source $platform_dir/setRC.tcl
     set_wire_rc -signal -layers {M4 M5}
     set_wire_rc -clock -layer M5
     set_dont_use $dont_use_layout
+}
+
+# Read the views of the slow and the fast corner, then an earlier stage. Setup is repaired at
+# the slow corner and hold at the fast one.
+proc load_corners {stage} {
+    global tech_lef cell_lefs sram_lef slice_lef slice_lib_slow slice_lib_fast
+    global min_routing_layer max_routing_layer clock_min_routing_layer
+    if {$slice_lib_fast eq ""} {
+        error "the fast timing view of the slice is not given (SLICE_LIB_FAST)"
+    }
+    define_corners ss ff
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs [list $sram_lef $slice_lef]] {
+        read_lef $lef
+    }
+    foreach corner {ss ff} slice_lib [list $slice_lib_slow $slice_lib_fast] {
+        foreach lib [concat [corner_libs [string toupper $corner]] [list $slice_lib]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+    read_db $::build_dir/$stage.odb
+    load_constraints
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+        -clock $clock_min_routing_layer-$max_routing_layer
+
+    # Keep repair from buffering nets against crosstalk from their neighbours. On global
+    # routes it would buffer every net over the slices, about 6,700, and no limit of the
+    # specification asks for it.
+    set_signoff_parts -noise_cures 0
+}
+
+# Repair hold with the delay cells freed
+proc repair_hold {} {
+    global hold_margin hold_cells
+    unset_dont_use [get_lib_cells $hold_cells]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells $hold_cells]
 }
 
 proc microns {value} { ord::microns_to_dbu $value }
