@@ -1,0 +1,109 @@
+Sign-off runs
+=============
+
+Each level was routed and run through the whole sign-off command once. The
+slice was built from the RTL of commit 8ef8d7b and the top from the same
+RTL with the slice's routed views. Neither level is signed off.
+
+Slice, first whole run
+----------------------
+
+``signoff run signoff/avc_slice.toml --out build/signoff/avc_slice``, 48
+minutes beside other runs. SIGNOFF FAIL: 25 checks pass and three fail, none
+of them in the layout.
+
+::
+
+    PASS  placement    4 of 4 items passed
+    FAIL  structure    5 of 6 items passed
+            fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": test_mode
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  crossings    2 of 2 items passed
+            error run: runs/signoff.csv has no row for avc_slice: run once with --record, and commit it
+    figures: bench_checks_per_cycle=2 bench_hit_latency_cycles=9 bench_shootdown_cycles=529 synth_cells=23533
+      die_area_um2=16434 cell_area_um2=4453.2 power_mw=25.9 setup_slack_ns=0.023506 hold_slack_ns=0.005813
+    SIGNOFF FAIL avc_slice (not signed off): 25 passed; failed: mutants, structure, record
+
+.. csv-table::
+   :header-rows: 1
+
+   "figure", "sign-off", "flow's own extraction"
+   "setup WNS, func, SS", "+23.5 ps", "+20.4 ps"
+   "hold WNS, func, FF", "+5.8 ps", "+6.0 ps"
+   "setup WNS, shift, SS", "+6,599 ps", ""
+   "clock skew, latency, slew", "26.2 ps, 172 ps, 31.2 ps", "24.9 ps skew"
+   "IR drop", "0.475% (limit 0.5%)", ""
+   "power", "25.9 mW (SRAMs 21.4 mW)", ""
+   "coverage", "100% lines, 99.2% branches", ""
+   "mutants", "18 of 30 caught (60%), control 80%", ""
+
+The unread ``test_mode`` is now listed under ``[[allow]]`` with its reason:
+the slice has no synchronizer or clock mux for it to bypass, and the port
+keeps one scan wiring for every copy. The mutants and the missing run record
+stand in signoff/pending.
+
+Top, first whole run
+--------------------
+
+``signoff run signoff/avc_top.toml --out build/signoff/avc_top``. SIGNOFF
+FAIL. Timing in the functional mode, routing, LVS, the grid, IR drop, power,
+crossings, clocks, electrical checks, coverage and gate-level simulation
+pass. The failing items:
+
+::
+
+    mutants    83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+    structure  3 constant outputs not listed under [[allow]] what = "constant_output":
+               fetch_req_data[0], fetch_req_data[1], fetch_req_data[2]
+    drc        rule/M9.W.5 72 of 'Max. width of M9 : 2000nm' at (143.08, 298.91) in avc_top ... stock blocks have none
+    slack      setup/shift/SS -2.9987 ns (at least 0), scan_en to u_apb_regs.config_hold[35]$_DFF_P_/SE;
+               162 of 22846 endpoints miss
+    levels     build/signoff/avc_slice/report.json says FAIL
+    record     runs/signoff.csv has no row for avc_top
+
+.. csv-table::
+   :header-rows: 1
+
+   "figure", "value"
+   "setup WNS, func, SS", "+20.8 ps (u_slice1/scan_out[3] to scan_out[1])"
+   "hold WNS, func, FF", "+8.8 ps"
+   "clock skew of the top's registers, latency", "26.3 ps, 425 ps"
+   "port skew", "14.1 ps"
+   "IR drop", "1.10% (the top's share is 2.5%)"
+   "power", "223.5 mW"
+   "coverage", "100% lines, 99.3% branches"
+   "cells of both levels", "204,586"
+   "checks per ns", "2.200"
+
+Causes and the fixes that follow:
+
+* The three low bits of the fetch address are zero by the format, so the
+  constant outputs are listed under ``[[allow]]`` with that reason.
+* The bump pads were drawn as single 16 um M9 shapes, and M9 allows 2 um at
+  most. The pads are to be drawn as straps of legal width under the pad
+  outline.
+* In shift mode ``scan_en`` is given an input delay on ``clk`` alone, so its
+  path to the scan enables of the APB registers fell under the bound of the
+  clk to apb_pclk crossing. The shift constraints must time ``scan_en``
+  against both clocks.
+* The mutants need better tests. The level check fails while the slice's
+  run fails.
+
+Flat timing across both levels
+------------------------------
+
+``make flat-timing`` on the two sign-off runs' netlists and extracted
+parasitics, every slice copy annotated by its own path: func SS setup
+-2.6 ps at one endpoint (the end of a slice 1 scan chain at the top port
+``scan_out[1]``), hold +30.3 ps at SS and +8.8 ps at FF. In shift mode the
+same ``scan_en`` paths miss by about 3 ns. All 576 pass-through bits have
+exactly two register stages, and every segment meets timing. ``make
+slice-budgets`` finds the slice's 500 ps outside budget missed by 31.0 ps on
+``u_slice6/fill_data[17]`` and by 33.6 ps on ``u_slice0/sd_range[25]``,
+although the flat paths through those pins meet with 135 ps or more to
+spare. ``make clock-skew`` gives 56.2 ps at SS and 28.4 ps at FF across both
+levels, against 100 ps.
