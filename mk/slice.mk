@@ -6,7 +6,7 @@ SLICE_PARAMETERS ?=
 SLICE_RTL ?= rtl/avc_pkg.sv $(sort $(wildcard rtl/avc_slice*.sv)) \
 	rtl/avc_sram.sv rtl/avc_clock_gate.sv rtl/avc_sync.sv
 SLICE_SDC := constraints/avc_slice_func.sdc constraints/avc_slice_shift.sdc
-SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl flow/avc_slice/settings.tcl
+SLICE_COMMON := flow/common/platform.tcl flow/common/stage.tcl tools/pnr_hooks.tcl flow/avc_slice/settings.tcl
 SLICE_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 SLICE_LEFS := $(SLICE_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(SLICE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \

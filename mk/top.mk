@@ -5,7 +5,7 @@ TOP_FLOW := flow/avc_top
 TOP_THREADS := 4
 TOP_SDC := constraints/avc_top_func.sdc
 TOP_RTL := rtl/avc_pkg.sv $(filter-out rtl/avc_pkg.sv rtl/avc_slice_%.sv rtl/avc_sram.sv,$(sort $(wildcard rtl/*.sv)))
-TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage.tcl
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl flow/common/platform.tcl flow/common/stage.tcl tools/pnr_hooks.tcl
 
 # Slice abstract and timing view
 SLICE_VIEWS ?= $(BUILD)/avc_slice/views

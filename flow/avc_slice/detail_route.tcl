@@ -16,7 +16,7 @@ global_connect
 
 # Route in detail
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
-set faults [check_wiring]
+set faults [check_routed_wiring]
 puts "Detailed route: $faults wiring faults"
 
 # Time the extracted wires at both corners

@@ -8,7 +8,7 @@ load_tree_timing $sdc_func
 
 # Check placement, wiring, routing rules and supplies once more
 check_placement
-set faults [check_wiring]
+set faults [check_routed_wiring]
 set drc_report $report_dir/final_drc.rpt
 file delete $drc_report
 detailed_route -check_only -output_drc $drc_report

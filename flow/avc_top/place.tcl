@@ -23,7 +23,7 @@ estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
     > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/hold_paths.rpt
-report_failing_paths -format tsv -file $report_dir/failing_paths.tsv
+report_path_causes -format tsv -file $report_dir/failing_paths.tsv
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 
 # Collect the figures at placement

@@ -164,7 +164,7 @@ proc load_corners {stage} {
     # Keep repair from buffering nets against crosstalk from their neighbours. On global
     # routes it would buffer every net over the slices, about 6,700, and no limit of the
     # specification asks for it.
-    set_signoff_parts -noise_cures 0
+    keep_repair_off_crosstalk
 }
 
 # Repair hold with the delay cells freed

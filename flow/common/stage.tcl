@@ -196,3 +196,6 @@ proc route_globally {congestion rounds {allowed 0}} {
         error "global route overflows by $overflow"
     }
 }
+
+# Commands of the layout tool's own, behind neutral names
+source [file join [file dirname [file normalize [info script]]] .. .. tools pnr_hooks.tcl]

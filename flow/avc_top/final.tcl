@@ -1,0 +1,25 @@
+# avc_top fill and final database
+
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/reports.tcl
+set ::clock_tree_built 1
+load_corners 10_detail_route
+
+# Fill the rows
+filler_placement $filler_cells
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+# Write the database, the DEF for sign-off and the netlist
+# These come before extraction, which drops the router's patches.
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/$design_name.odb
+write_def $final_dir/$design_name.def
+write_verilog $final_dir/$design_name.v
+
+# Time on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_stage final
