@@ -2,7 +2,6 @@
 
 # Clocks
 set shift_period 10000
-set crossing_bound 909
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name apb_pclk -period $shift_period [get_ports apb_pclk]
 set_clock_uncertainty -setup 27 [all_clocks]
@@ -50,10 +49,15 @@ set_port_budget apb_pclk \
     {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[9]} \
     {apb_prdata[*] apb_pready apb_pslverr scan_out[9]}
 
+# Scan enable
+# scan_en also drives the scan enables of the apb_pclk chain, so it gets the same
+# budget against apb_pclk; each domain's enables are then timed against their own clock.
+set_input_delay {*}[at_mean_arrival apb_pclk] -max [expr {0.3 * $shift_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival apb_pclk] -min 0 -add_delay [get_ports scan_en]
+
 # Clock domain crossings
-# No chain crosses between the clocks, and the functional crossings keep the bound of the
-# functional mode: one core period each way, with hold unchecked across.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks apb_pclk]
+# Both clocks come from the tester's shift clock, in phase, so paths between them are
+# timed against the full shift period. No chain crosses between the clocks. Hold is
+# left unchecked across: the functional crossings end in synchronizers.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks apb_pclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk]
