@@ -30,7 +30,7 @@ the common timing set-up of every stage; it cost 7 ps at that point.
 
 Keep-outs: soft placement blockages in front of the SRAM pins were filled with logic (185 cells
 after global placement, 325 after repair). Hard blockages over the whole keep-out failed
-check_placement (DPL-0033), because the row-end taps of the channels lie under them. The floorplan
+check_placement, because the row-end taps of the channels lie under them. The floorplan
 now blocks the free sites of each keep-out row by row around its taps (one rectangle per keep-out
 in practice), and the stitch stage legalizes, so the check sees 0 logic cells there. The tree stage
 must delete these blockages before hold repair, so that the SRAMs' hold buffers can go there.

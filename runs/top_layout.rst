@@ -11,7 +11,7 @@ Cells are the top's own (no slices, taps or end caps). Utilization is of the spi
    "run", "stage", "slice views", "WNS ps", "TNS ps", "hold ps", "overflow", "util", "cells", "cell area um2", "die um"
    "1", "place", "estimated LEF 117x117, estimated Liberty", "-204.5", "-1361.5", "-26.8", "0.097", "6.0%", "14458", "2045", "304.1 x 512.5"
    "2", "place", "estimated LEF, estimated Liberty", "-104.1", "-104.1", "-8.3", "0.097", "11.0%", "20368", "3717", "304.1 x 512.5"
-   "3", "pins", "slice LEF v1 120.5x122.0", "failed PPL-0093", "", "", "", "", "", "", "311.5 x 532.2"
+   "3", "pins", "slice LEF v1 120.5x122.0", "failed: pin group did not fit", "", "", "", "", "", "", "311.5 x 532.2"
    "4", "place", "slice LEF v1, estimated Liberty", "-115.6", "-115.6", "-8.0", "0.097", "10.6%", "20155", "3710", "311.5 x 532.2"
    "5", "place", "slice LEF v1, estimated Liberty (M8/M9 RC in all stages)", "-101.4", "-101.4", "-7.5", "", "10.5%", "20999", "3691", "311.5 x 532.2"
    "6", "place", "as run 4 (M8/M9 RC only for the drop estimate)", "-115.6", "-115.6", "-8.0", "0.097", "10.6%", "20155", "3710", "311.5 x 532.2"
@@ -20,7 +20,7 @@ Cells are the top's own (no slices, taps or end caps). Utilization is of the spi
    "9", "place", "as run 8, RTL with apb_pready from a register", "-6.8 (clk -6.8)", "-6.8", "+6.6", "", "11.2%", "23425", "4136", "325.3 x 557.8"
 
 
-Overflow up to run 6 is the global placer's final density overflow (GPL-1019). From run 7 on,
+Overflow up to run 6 is the global placer's final density overflow. From run 7 on,
 place.tcl also routes globally after saving: 0 overflowed edges, 9.5 to 10% of the track
 resources in use, and setup slack on global-route parasitics within 1 ps of placement's (run 9:
 +25.5 ps against -6.8 ps).
@@ -54,7 +54,7 @@ Run 3: slice abstract v1
 ------------------------
 
 With the real abstract (120.528 x 122.040 um) the die grew to 311.472 x 532.170 um and place_pins
-could not fit the ordered pass_out group on one layer (PPL-0093), although the share held 750
+could not fit the ordered pass_out group on one layer, although the share held 750
 free M7 slots. The M5 and M7 straps now ran to within 0.13 um of the north edge, and a pin group
 needs one unbroken run of slots. Fix: the core (and with it every strap) stops 1.08 um short of
 the north and south edges (edge_keepout); rows sit in the spine only, so no cells are lost.
@@ -187,9 +187,8 @@ Run 12: repair at global route buffered the trunk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Repair on global routes put six buffers into clk_root (latency 535 to 742 ps) and 6,665 into
-nets over the slices (RSZ-9972, "nets into or over blocks that need sharper edges", a crosstalk
-cure that no limit asks for). Fix: the trunk nets are dont_touch as well as its cells, and the
-stages after placement set ``set_signoff_parts -noise_cures 0``.
+nets over the slices (a crosstalk cure that no limit asks for). Fix: the trunk nets are
+dont_touch as well as its cells, and the stages after placement keep repair off crosstalk.
 
 Run 13: hold cells over the cell limit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,4 +220,54 @@ as at placement: slice 1 is in the south pair and its chain ends far from its sc
 
 Not checked by the flow: shift-mode timing (signoff times it), IR drop after routing (the
 place stage estimate is 1.87% on the routed slice's outline).
+
+Run 16: port buffers and reset delays (the database of the full sign-off run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A preview sign-off (--only, on run 15) failed electrical/port_buffers (9 apb_paddr and
+req0_data ports met logic straight: repair had taken their buffers out) and removal/shift at
+the port synchronizers (rst_n to u_east_sync.u_stage2/RESETN, -4.9 ps at SS, -7.8 ps at TT):
+shift mode times rst_n as an input with no minimum delay, and the functional mode, which the
+flow repairs, false-paths its hold. Fix in the clock tree stage: a port buffer where a port
+meets logic straight (130 ports at that stage; ``set_opt_config -keep_port_buffers 1`` keeps them)
+and one HB1 delay cell in front of the synchronizers' RESETN pins (2 nets, 10 pins). Both
+checks pass in the full run.
+
+.. csv-table::
+   :header-rows: 1
+
+   "figure", "run 15", "run 16"
+   "WNS SS (flow extraction)", "-14.9 ps (scan_out[1])", "-10.8 ps (scan_out[1])"
+   "hold FF", "+7.8 ps", "+9.2 ps"
+   "cells", "26,322", "26,277"
+   "router violations", "0", "0"
+   "top registers SS / FF", "406 to 433 / 241 to 263 ps", "401 to 427 / 238 to 259 ps"
+   "slice pins SS / FF", "236 to 243 / 147 to 153 ps", "234 to 237 / 147 to 149 ps"
+   "skew across levels SS / FF", "66 / 33 ps", "61 / 29 ps"
+
+
+Run 17: slotted bump pads (the database of the second full sign-off run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full sign-off run (on run 16) failed drc on M9.W.5 (maximum M9 width 2 um), 72
+markers, all on the 16 um bump pads. Each pad is now six M9 straps of 1.0 um, 2.0 um apart,
+each with its own vias to M8 (pdngen silently drops a strap closer than 2 um to its neighbour:
+with 1.0 or 1.2 um gaps every second strap was missing). bumps.toml has three feed points along
+each strap. Drop estimate 1.97% (VDD) and 1.94% (VSS); timing and routing as in run 16 (WNS SS
+-10.4 ps at scan_out[1], hold FF +9.2 ps, 26,275 cells, 0 router violations).
+
+First full sign-off run (run 16), all that failed:
+
+    structure  constant_output fetch_req_data[0..2]   (fixed by an [[allow]] with the format's reason)
+    slack      setup/shift/SS,TT,FF -3.0 ns, scan_en to u_apb_regs.config_hold[35]/SE, 162 endpoints
+    drc        rule/M9.W.5 72 markers (fixed in run 17)
+    mutants    83.3% (25 of 30), 85% required (bench)
+    levels     build/signoff/avc_slice/report.json says FAIL
+    record     runs/signoff.csv has no avc_top row
+
+The shift-mode setup miss is in the constraints: the shift SDC gives scan_en an input delay on
+clk only (3 ns), and it also drives the scan enables of the apb_pclk chain (chain 9), so the
+clk-to-apb_pclk bound of 909 ps applies to it. Not relaxed here; it needs a change of the constraints
+(for example an input delay of scan_en on apb_pclk as well, with the crossing bound kept off it
+and a written reason).
 
