@@ -93,6 +93,13 @@ Causes and the fixes that follow:
 * The mutants need better tests. The level check fails while the slice's
   run fails.
 
+With the bump pads drawn as six M9 straps of 1.0 um each and ``scan_en``
+timed against both clocks in shift mode (the paths between the two in-phase
+shift clocks are timed over the full period, hold left unchecked across),
+``signoff run signoff/avc_top.toml --only slack`` on the new routed top
+passes all 48 items: setup +19.0 ps and hold +8.8 ps, in both modes at
+every corner. The whole run on that database has not been repeated.
+
 Flat timing across both levels
 ------------------------------
 

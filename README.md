@@ -21,7 +21,7 @@ The records are in runs/.
 | hit latency | 12 cycles at most | 9 (rsp_valid at 8) | bench, latency run |
 | full-range shootdown | 600 cycles at most | 529 | bench, shootdown run |
 | clock at SS, slice | 909 ps | setup +23.5 ps, hold at FF +5.8 ps | slice sign-off |
-| clock at SS, top | 909 ps | setup +20.8 ps, hold at FF +8.8 ps (func); shift setup -2999 ps | top sign-off |
+| clock at SS, top | 909 ps | setup +19.0 ps, hold at FF +8.8 ps, both modes at every corner | top sign-off, slack check after the shift constraint fix |
 | flat timing, both levels | setup and hold met | func SS setup -2.6 ps (scan_out[1]), hold +8.8 ps at FF | `make flat-timing` |
 | pass-through latency | exactly 2 cycles | 2 stages on all 576 bits | `make flat-timing` |
 | clock skew across levels | 100 ps | 56.2 ps at SS, 28.4 ps at FF | `make clock-skew` |
@@ -35,9 +35,10 @@ The records are in runs/.
 | mutants | 85% of 30, 70% of 20 in control | top 83%, 85%; slice 60%, 80% | sign-off mutants |
 
 **The design is not signed off.** Neither level gives SIGNOFF PASS yet. Every open item stands in
-signoff/pending with its figure and cause: the mutants that the bench does not catch, the top's
-scan-shift timing of scan_en into the APB registers, the bump pads on M9 wider than the DRC allows,
-and the run record. The RTL is not frozen.
+signoff/pending with its figure and cause: the mutants that the bench does not catch (the top's
+whole run passed every other check but DRC, whose M9 bump pads were then redrawn in legal widths,
+and the shift timing, since fixed in the constraints), the run record, the slice budget misses on
+three interfaces and one flat-timing path at a scan output. The RTL is not frozen.
 
 ## Using the repository
 
