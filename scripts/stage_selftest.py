@@ -33,13 +33,13 @@ def main():
     args = parser.parse_args()
     name = f"selftest {args.name}"
 
-    # Copy the flow and constraints, and the database the stage starts from
+    # Copy the flow, its tool hooks and constraints, and the database the stage starts from
     work = os.path.abspath(args.work)
     shutil.rmtree(work, ignore_errors=True)
     project = os.path.join(work, "project")
     build = os.path.join(work, "build")
     os.makedirs(os.path.join(build, "reports"))
-    for folder in ("flow", "constraints"):
+    for folder in ("flow", "constraints", "tools"):
         shutil.copytree(folder, os.path.join(project, folder))
     database = os.path.join(build, os.path.basename(args.database))
     try:
