@@ -30,6 +30,18 @@ set_load 5 [all_outputs]
 # keeps 909 - 500 - 27 = 382 ps on each side for its port buffer, the wire to
 # its register and that register's own setup or clock to output.
 set spine_budget 500
+
+# The fill and shootdown buses fan out from one spine register to all eight
+# slices, and reach the far pairs 531 and 534 ps after the mean clock arrival
+# on the routed top. They keep 545 ps outside, and the slice 337 ps.
+set broadcast_budget 545
+
+# The top's own scan ports take 30% of the period, and the spine wire to the
+# far pairs up to 335 ps more, so the chain ports keep 70% outside in this
+# mode. The scan enable and test mode fan out to every flop and keep 30%.
+set scan_budget [expr {0.3 * $period}]
+set chain_budget [expr {0.7 * $period}]
+
 set outside [at_mean_arrival clk]
 
 # Requests and queue credits
@@ -47,11 +59,11 @@ set_input_delay {*}$outside -min 0 [get_ports {out_credit[*]}]
 # Fetches and fills
 set_output_delay {*}$outside -max $spine_budget [get_ports {miss_valid miss_key[*] miss_entry[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {miss_valid miss_key[*] miss_entry[*]}]
-set_input_delay {*}$outside -max $spine_budget [get_ports {miss_credit fill_*}]
+set_input_delay {*}$outside -max $broadcast_budget [get_ports {miss_credit fill_*}]
 set_input_delay {*}$outside -min 0 [get_ports {miss_credit fill_*}]
 
 # Shootdown
-set_input_delay {*}$outside -max $spine_budget [get_ports {sd_valid sd_range[*]}]
+set_input_delay {*}$outside -max $broadcast_budget [get_ports {sd_valid sd_range[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {sd_valid sd_range[*]}]
 set_output_delay {*}$outside -max $spine_budget [get_ports {sd_done}]
 set_output_delay {*}$outside -min 0 [get_ports {sd_done}]
@@ -62,9 +74,10 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n slice_id[*] inject_*}]
 set_output_delay {*}$outside -max $spine_budget [get_ports {init_done event_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {init_done event_out[*]}]
 
-# Scan ports, 30% of the period
-set scan_budget [expr {0.3 * $period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+# Scan ports
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max $chain_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $chain_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -740,17 +740,26 @@ uncertainty, for the path between the pin and its register inside the top:
 The request and response pins sit in the middle channel, about 160 um from
 the ingress and egress registers at the spine centre, so 472 ps is ample.
 
-The slice's own budgets follow from the farthest pair. Every slice port is
-registered on both sides, and the spine register at the other end is one
-cycle of wire away, about 350 ps of repeated wire at SS for the farthest
-pair. The top keeps 500 ps of each cycle outside the slice on every spine
-interface, inputs and outputs alike: about 60 ps of clock-to-output (or
-30 ps of setup) at its register, the 350 ps of wire, and about 90 ps for
-repeater sizing and the skew between the levels. The slice keeps the other
-909 - 500 - 27 = 382 ps for its port buffer, the wire to its register and
-that register's own setup or clock-to-output. Every budget has a minimum of
-0 ns, and the budgets must hold in all eight placements, which ``make
-slice-budgets`` measures.
+The slice's own budgets follow from the farthest pair. Every slice port
+meets a register on each side, at most behind a compare, and the spine
+register at the other end is one cycle of wire away, about 350 ps of
+repeated wire at SS for the farthest pair. The top keeps 500 ps of each
+cycle outside the slice on the spine interfaces: about 60 ps of
+clock-to-output (or 30 ps of setup) at its register, the 350 ps of wire,
+and about 90 ps for repeater sizing and the skew between the levels. The
+slice keeps the other 909 - 500 - 27 = 382 ps for its port buffer, the wire
+to its register and that register's own setup or clock-to-output.
+
+Two kinds of port need more outside. The fill and shootdown buses fan out
+from one spine register to all eight slices, and on the routed top they
+reach the far pairs 531 and 534 ps after the mean clock arrival, so they
+keep 545 ps outside. The fill compare inside the slice fits in the 337 ps
+that are left. In ``func`` the scan chain ports carry the top's own scan
+port budget of 30% of the period plus up to 335 ps of spine wire, so they
+keep 70% outside.
+The scan enable and ``test_mode`` fan out to every flop and keep 30%.
+Every budget has a minimum of 0 ns, and the budgets must hold in all eight
+placements, which ``make slice-budgets`` measures.
 
 .. list-table:: Slice port budgets
    :header-rows: 1
@@ -759,10 +768,16 @@ slice-budgets`` measures.
    * - Ports
      - Outside
      - Left inside
-   * - Every input and output except ``clk`` and scan, ``func``
+   * - Every input and output except ``clk``, scan and the two below, ``func``
      - 500 ps
      - 382 ps
-   * - Scan and ``test_mode``, ``func``
+   * - Fill and shootdown inputs (``fill_*``, ``miss_credit``, ``sd_valid``, ``sd_range``), ``func``
+     - 545 ps
+     - 337 ps
+   * - ``scan_in`` and ``scan_out``, ``func``
+     - 70% of the period
+     - 246 ps
+   * - ``scan_en`` and ``test_mode``, ``func``
      - 30% of the period
      - 609 ps
    * - Every port, ``shift``

@@ -18,18 +18,28 @@ sdc = ["constraints/avc_slice_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# port budgets, functional mode; the scan entry comes before "*", which it loosens
+# port budgets, functional mode; the scan entries come before "*", which they loosen
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 70.0]         # the top's scan port budget and the spine wire
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
 modes = ["func"]
 input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]           # spine budget at each side of a slice port
 output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["fill_*", "miss_credit", "sd_valid", "sd_range*"]
+modes = ["func"]
+input_ns = [0.0, 0.545]         # broadcast buses to the far pairs
 
 # port budgets, scan shift
 [[timing.port]]

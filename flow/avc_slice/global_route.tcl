@@ -8,9 +8,9 @@ load_tree_timing $sdc_func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 
-# Route, and fail on any overflow
+# Route, and fail on more overflow than the settings allow
 set congestion $report_dir/global_route_congestion.rpt
-route_globally $congestion $routing_rounds
+route_globally $congestion $routing_rounds $routing_overflow_allowed
 
 # Repair setup and hold on the routed wires, then route again for the guides
 # of the detailed route
@@ -21,7 +21,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
-route_globally $report_dir/global_route_congestion_repaired.rpt $routing_rounds $routing_overflow_after_repair
+route_globally $report_dir/global_route_congestion_repaired.rpt $routing_rounds $routing_overflow_allowed
 
 # Check antennas on the global routes
 estimate_parasitics -global_routing

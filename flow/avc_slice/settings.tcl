@@ -82,10 +82,11 @@ set hold_margin 5
 # Routing
 set routing_adjustment 0.25
 set routing_rounds 200
-# After the repairs on global routes, one M3 gcell edge near (68, 70) um
-# stays one track over the adjusted capacity at any adjustment from 0.15 to
-# 0.25, with free tracks left on it. The detailed route is let through it.
-set routing_overflow_after_repair 1
+# One or two gcell edges (M3 near (68, 70) um, M2 near (68, 44) um, M6 near
+# (60, 20) um, from run to run) stay one track over the adjusted capacity at
+# any adjustment from 0.15 to 0.25, with free tracks left on them. The
+# detailed route is let through them, and must end with no violation.
+set routing_overflow_allowed 2
 # Fill and decap cells in every threshold flavour, since a gap takes the
 # flavour of its neighbours
 set fill_cells {}
