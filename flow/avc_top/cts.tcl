@@ -227,7 +227,7 @@ proc delay_pin {pin count} {
 # group, and each slice pin to that time less the slice's insertion delay. Where all gates of a
 # band are early, the delay goes in front of the band's gate driver, so that it is shared.
 proc balance_clock {clock slice_insertion} {
-    global balance_rounds balance_tolerance parent_of
+    global balance_rounds balance_tolerance parent_of slice_delay_step
     set step 15.0
     set target ""
     set delay_cells 0
@@ -257,6 +257,7 @@ proc balance_clock {clock slice_insertion} {
             set gained 0.0
             set cells 0
             dict for {pin count} $counts {
+                if {[dict exists $slices $pin]} continue
                 if {![dict exists $deficits $pin] || ![dict exists $last_deficits $pin]} continue
                 set gained [expr {$gained + [dict get $last_deficits $pin] - [dict get $deficits $pin]}]
                 incr cells $count
@@ -279,7 +280,8 @@ proc balance_clock {clock slice_insertion} {
         }
         dict for {pin deficit} $deficits {
             if {[info exists parent_of($pin)] && [dict exists $counts $parent_of($pin)]} continue
-            set count [expr {int(floor($share * ($deficit + $balance_tolerance) / $step))}]
+            set pin_step [expr {[dict exists $slices $pin] ? $slice_delay_step : $step}]
+            set count [expr {int(floor($share * ($deficit + $balance_tolerance) / $pin_step))}]
             if {$count > 0} { dict set counts $pin $count }
         }
         set worst [tcl::mathfunc::max {*}[lmap {pin deficit} $deficits { expr {abs($deficit)} }]]

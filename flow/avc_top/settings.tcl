@@ -81,6 +81,9 @@ set gate_distance 20.0
 set clock_max_slew 50
 # Groups of registers, and the slice pins, are balanced to within this much at the slow corner
 set balance_tolerance 8
+# A delay cell in front of a slice's clock buffer drives that one input and
+# takes about 30 ps at SS, twice what one takes among the registers
+set slice_delay_step 30.0
 set balance_rounds 4
 
 # Repair after the tree
