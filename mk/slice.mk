@@ -150,6 +150,12 @@ doc/images/avc_slice_routed.png: $(SLICE_BUILD)/10_final.odb
 		openroad -threads $(SLICE_THREADS) -exit scripts/layout_image.tcl > $(SLICE_LOGS)/image.log 2>&1 || \
 		{ tail -n 30 $(SLICE_LOGS)/image.log; echo "slice: picture failed"; exit 1; }
 
+# Read-modify-write, walk and fill paths of the routed slice at SS
+$(SLICE_STAMPS)/paths.sum: $(SLICE_BUILD)/10_final.odb FORCE
+	$(call slice_stamp,paths,flow/avc_slice/path_report.tcl $(SLICE_COMMON) constraints/avc_slice_func.sdc $(SLICE_BUILD)/10_final.odb)
+$(SLICE_BUILD)/reports/rmw_walk_fill_paths.rpt: $(SLICE_STAMPS)/paths.sum
+	$(call slice_stage,path_report)
+
 # Views for the top from the routed slice: the abstract, and a timing view
 # of each corner in a session of its own
 $(SLICE_STAMPS)/abstract.sum: $(SLICE_BUILD)/10_final.odb FORCE
@@ -167,7 +173,7 @@ $(SLICE_BUILD)/views/avc_slice_%.lib: $(SLICE_STAMPS)/timing_view_%.sum
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan-swap slice-global-place \
 	slice-scan-stitch slice-place slice-cts slice-global-route \
-	slice-detail-route slice-final slice-gds slice-image slice-check slice-ci slice-lef slice-views
+	slice-detail-route slice-final slice-gds slice-image slice-check slice-ci slice-lef slice-views slice-paths
 slice-synth: $(SLICE_NETLIST)
 slice-floorplan: $(SLICE_BUILD)/1_floorplan.odb
 slice-pdn: $(SLICE_BUILD)/2_pdn.odb
@@ -184,8 +190,9 @@ slice-image: doc/images/avc_slice_routed.png
 slice-check: $(SLICE_BUILD)/reports/check_6_place.rpt
 slice-ci: $(SLICE_BUILD)/reports/check_5_scan_stitch.rpt
 slice-lef: $(SLICE_BUILD)/views/avc_slice.lef
+slice-paths: $(SLICE_BUILD)/reports/rmw_walk_fill_paths.rpt
 slice-views: slice-lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_BUILD)/views/avc_slice_$(corner).lib)
 
 TARGETS += slice-synth slice-floorplan slice-pdn slice-scan-swap slice-global-place \
 	slice-scan-stitch slice-place slice-cts slice-global-route \
-	slice-detail-route slice-final slice-gds slice-image slice-check slice-ci slice-lef slice-views
+	slice-detail-route slice-final slice-gds slice-image slice-check slice-ci slice-lef slice-views slice-paths
