@@ -51,12 +51,12 @@ ci:
 	if [ $$failed -gt 0 ]; then echo "ci: FAIL, $$failed parts failed"; exit 1; fi; \
 	echo "ci: PASS"
 
-# Function: sources, testbench and mutants at both levels. The slice is
+# Function: sources, testbench, coverage and mutants at both levels. The slice is
 # tested where it stands in the top's testbench.
 .PHONY: ci-top-function ci-slice-function
 ci-top-function ci-slice-function: ci-%-function:
-	@echo "$@: $(SIGNOFF) run signoff/avc_$*.toml --only lock,design,bench,mutants"
-	@$(SIGNOFF) run signoff/avc_$*.toml --only lock,design,bench,mutants -j $(CI_THREADS) \
+	@echo "$@: $(SIGNOFF) run signoff/avc_$*.toml --only lock,design,bench,coverage,mutants"
+	@$(SIGNOFF) run signoff/avc_$*.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 		--out $(CI_BUILD)/$*_function && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
 
 # Slice from synthesis through global placement and scan stitch, with the

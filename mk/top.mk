@@ -39,7 +39,7 @@ define top_stage
 		SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) \
 		SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) \
 		THREADS=$(TOP_THREADS) \
-		$(PNR) -threads $(TOP_THREADS) -no_splash -exit $(TOP_FLOW)/$(1).tcl \
+		$(call PNR_SCRIPT,$(TOP_THREADS)) $(TOP_FLOW)/$(1).tcl \
 		> $(TOP_BUILD)/logs/$(2).log 2>&1 || \
 		{ tail -n 30 $(TOP_BUILD)/logs/$(2).log; rm -f $(TOP_BUILD)/$(2).odb $(TOP_BUILD)/$(2).def; exit 1; }
 endef
