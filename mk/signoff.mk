@@ -2,13 +2,17 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
+SIGNOFF_JOBS ?= 8
+
+# Each whole run renews its level's figures in runs/signoff.csv, which is then committed
+SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
 
 # Each part runs even when an earlier one fails; the summary lists them all
 SIGNOFF_PARTS := \
-	"slice layout|$(MAKE) slice-gds slice-views slice-image" \
-	"slice sign-off|$(SIGNOFF) run signoff/avc_slice.toml --out $(SIGNOFF_OUT)/avc_slice" \
+	"slice layout|$(MAKE) slice-gds slice-views slice-image slice-paths" \
+	"slice sign-off|$(call SIGNOFF_WHOLE,avc_slice)" \
 	"top layout|$(MAKE) top-gds top-images" \
-	"top sign-off|$(SIGNOFF) run signoff/avc_top.toml --out $(SIGNOFF_OUT)/avc_top" \
+	"top sign-off|$(call SIGNOFF_WHOLE,avc_top)" \
 	"flat timing|$(MAKE) flat-timing" \
 	"slice budgets|$(MAKE) slice-budgets" \
 	"clock skew|$(MAKE) clock-skew" \
