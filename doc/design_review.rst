@@ -98,7 +98,8 @@ to R14.
      - Write data always comes from a registered copy of the row. The walk
        interleaves two sets and keeps 512 cycles, and a fill may take a
        third cycle.
-     - Placed timing runs at SS, run shootdown
+     - Routed timing at SS by path class (``make slice-paths``, worst +20.4 ps on the row
+       update to the SRAM pins), run shootdown (529 cycles)
    * - R10
      - Three SRAMs at 4 mW in 65 by 84 um with single feed points 50 um
        apart drop about 3.7% at the top, above the whole 3% limit, while
@@ -106,7 +107,7 @@ to R14.
      - medium
      - Bumps are modelled as pad-sized strap segments on M9. The limit is
        split as 0.5% to the slice and 2.5% to the top.
-     - Sign-off IR-drop figure of each level
+     - Sign-off IR-drop figure of each level (slice 0.371%, top in the run records)
    * - R11
      - Up to nine error and event pulses a core cycle cannot be counted by
        registers clocked at 100 MHz.

@@ -6,8 +6,8 @@ decided something. Setup WNS and TNS are at SS (0.63 V, 100 C) with 5% OCV
 and 27 ps uncertainty. Hold is at FF after the clock tree and at SS before
 it, where clocks are still ideal. Area is the standard-cell area without
 fill, taps and macros. Each run that decided something has its record in
-this folder, in the slice layout runs, the top layout runs and the sign-off
-runs.
+this folder, in the slice layout runs, the top layout runs, the sign-off runs,
+and the row update paths and IR drop.
 
 .. csv-table::
    :header-rows: 1
@@ -28,3 +28,20 @@ runs.
    "T11", "top", "clock tree", "-99.4", "-218.3", "+7.1", "", "", "4,390", "trunk balanced to the slice insertion delay"
    "T13", "top", "global route", "-5.3", "-5.3", "+8.4", "0", "", "", "hold repair with delay cells; cells under the limit"
    "T15", "top", "GDS", "-14.9", "-14.9", "+7.8", "0", "0", "4,271", "routed slice views; scan_out[1] is the one miss"
+   "S15", "slice", "GDS", "+16.1", "0", "+9.8", "2 edges, 1 track each", "0", "4,463", "budgets of the fill, shootdown and scan chain ports from the routed top"
+   "T18", "top", "GDS", "+56.8", "0", "+9.3", "0", "0", "", "slice of S15; a delay cell on each outer slice's clock raised the skew across levels to 82 ps"
+   "T19", "top", "GDS", "+51.1", "0", "+9.5", "0", "0", "4,259", "slice clock delays priced apart; skew across levels 61 ps, flat timing met"
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8ef8d7b, the last commit that changed rtl/. The runs S15 and T19,
+and the sign-off runs on them, are built from it. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, written in its commit message.
+
+.. csv-table:: Outlines at the freeze
+   :header-rows: 1
+
+   "level", "die width um", "die height um", "die area um2", "utilization"
+   "avc_slice", "127.872", "128.520", "16,434", "52.85% placed (target 53%), 54.13% routed, of the 16,186 um2 core"
+   "avc_top", "326.160", "557.820", "181,939", "eight slice outlines in four mirrored pairs, a 70.4 um spine and 11.8 um channels"

@@ -163,6 +163,8 @@ pin's slew. Cells are the top's own (no slices, taps or fill).
    "13", "global route", "placed", "-5.3", "-5.3", "+8.4", "0", "", "29,233", "", "516 to 552", "", "35 / 50"
    "14", "final (extracted)", "placed", "-13.6", "-13.6", "+0.5", "0", "0", "28,637", "4,378", "464 to 490", "462 to 470", "28 / 48"
    "15", "final (extracted)", "routed (08:09)", "-14.9", "-14.9", "+7.8", "0", "0", "26,322", "4,271", "406 to 433", "236 to 243", "66 / 33"
+   "18", "final (extracted)", "routed, slice run 15", "+56.8", "0", "+9.3", "0", "0", "", "", "413 to 445", "243 to 273", "82 / -"
+   "19", "final (extracted)", "routed, slice run 15", "+51.1", "0", "+9.5", "0", "0", "26,590", "4,259", "413 to 442", "242 to 251", "61 / 36"
 
 
 Run 10: trunk and leaves, no balance
@@ -271,3 +273,25 @@ clk-to-apb_pclk bound of 909 ps applies to it. Not relaxed here; it needs a chan
 (for example an input delay of scan_en on apb_pclk as well, with the crossing bound kept off it
 and a written reason).
 
+
+
+Runs 18 and 19: the slice of run 15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice of run 15, with its new port budgets, made the fill and scan paths inside it shorter,
+and the top's own setup at SS went from -10.4 ps (run 17, at ``scan_out[1]``) to +56.8 ps. But
+the slice pins at the outer pairs came out 25 ps later than the inner ones (243 to 273 ps at
+SS), and the skew across levels rose from 61 to 82 ps. The balance aimed at the latest register
+group (475.4 ps), 3.3 ps above the slices' pins plus their insertion delay, and put one delay
+cell in front of the clock buffer of each outer slice. The balance priced a cell at 15 ps, as
+among the registers, but one that drives a single buffer input takes 31 ps.
+
+Fix (run 19): the balance prices a delay cell in front of a slice's clock buffer at 30 ps, and
+learns its price among the registers from the registers alone. No slice pin got a cell, the
+pins came out within 8.5 ps, and the skew across levels fell back to 61 ps at SS and 36 ps at FF
+in the flow's estimate (57.2 and 30.4 ps flat on extracted wires, ``make clock-skew``).
+
+The sign-off command's checks on run 19, all but drc and the function checks, passed (slack:
+48 of 48 items). Flat timing on both routed levels (``make flat-timing``) passed in both modes:
+``func`` setup +21.4 ps at SS and hold +6.2 ps at FF, and the slice budgets held in all eight
+placements (``make slice-budgets``; the closest is +0.5 ps at ``u_slice1/inject_cfg[6]``).
