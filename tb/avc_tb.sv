@@ -22,9 +22,11 @@ module avc_tb;
   localparam logic [11:0] ADDR_CNT_SHOOTDOWNS = 12'h03C;
   localparam logic [11:0] ADDR_ID = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h4156_4301;
+  localparam logic [31:0] INJECT_ENABLE = 32'h0000_2000;
 
   localparam int INIT_EDGES = 256;
   localparam int HIT_LATENCY_LIMIT = 12;
+  localparam int HIT_LATENCY = 9;
   localparam int SHOOTDOWN_LIMIT = 600;
   localparam logic [39:0] DEFAULT_BASE = 40'h5B_1234_5678;
 
@@ -913,7 +915,7 @@ module avc_tb;
 
     standard_start();
     for (int i = 0; i < 8; i++) begin
-      keys.push_back(fresh_key(1));
+      keys.push_back(key_in_slice(i, 1));
       ask(i % 2, single_check(keys[i], 1'b0));
     end
     fetches_before = memory.fetches;
@@ -970,6 +972,11 @@ module avc_tb;
     $display("FIGURE hit_latency_cycles %0d", latency_high);
     if (latency_high > HIT_LATENCY_LIMIT || latency_high == 0)
       violation($sformatf("hit latency %0d cycles is above %0d", latency_high, HIT_LATENCY_LIMIT));
+
+    // Every slice answers an uncontended hit at the same edge
+    if (latency_low != HIT_LATENCY || latency_high != HIT_LATENCY)
+      violation($sformatf("uncontended hits took %0d to %0d cycles, not exactly %0d", latency_low, latency_high,
+                          HIT_LATENCY));
     check_counters(0);
   endtask
 
@@ -1348,16 +1355,26 @@ module avc_tb;
     logic [22:0] scrubbed[$];
     logic [22:0] fill_keys[$];
     logic [22:0] merge_keys[$];
+    logic [22:0] companions[$];
+    logic [22:0] parity_keys[$];
+    logic [22:0] hits[$];
     int slice;
     int fetches_before;
     logic [31:0] value;
+    logic [31:0] setting;
 
     standard_start();
 
-    // Single tag bit: scrubbed on the next lookup; an install in another slice is untouched
-    key = fresh_key(1);
-    slice = hash_slice(key);
-    $display("errors: tag bit 5 flipped in chunk %06h, slice %0d", key, slice);
+    // Single tag bit, scrubbed on the next lookup, which keeps the three chunks already in its
+    // set. An install in another slice is untouched.
+    set = empty_set();
+    slice = set >> 8;
+    for (int i = 0; i < 3; i++) begin
+      companions.push_back(key_in_set(slice, set % 256));
+      ask(i % 2, single_check(companions[i], 1'b0));
+    end
+    key = key_in_set(slice, set % 256);
+    $display("errors: tag bit 5 flipped in chunk %06h, slice %0d, the fourth way of its set", key, slice);
     arm_injection(inject_value(slice, 0, 1'b0, 5, 1'b0));
     bystander = key_in_slice((slice + 3) % 8, 1);
     ask(1, single_check(bystander, 1'b0));
@@ -1367,6 +1384,11 @@ module avc_tb;
     ask(1, single_check(key, 1'b1));
     ask(0, single_check(key, 1'b0));
     expect_fetches(key, 1, "scrubbed tag");
+    foreach (companions[i])
+      queue_request(i % 2, single_check(companions[i], 1'b1));
+    wait_drained(1000);
+    foreach (companions[i])
+      expect_fetches(companions[i], 1, "chunk in the set of a scrubbed way");
     tag_corrected_low += 1;
     tag_corrected_high += 1;
 
@@ -1426,14 +1448,16 @@ module avc_tb;
     data_parity_high += 1;
     check_counters(0);
 
-    // Stuck tag bit of way 3, then of way 2, in two slices in turn: every request is still
-    // answered and counted as a hard error, and a full set in each other slice, whose chunks
-    // all hold 0 in the chosen bit, is untouched
+    // Stuck tag bit 9 of way 3, then check bit 26 of way 2, in two slices in turn. Every request
+    // is still answered and counted as a hard error, and a full set in each other slice, whose
+    // chunks all hold 0 in the chosen bit, is untouched.
     stuck_slice = random.below(8);
     for (int pass = 0; pass < 2; pass++) begin
+      int stuck_bit;
+      stuck_bit = pass == 0 ? 9 : 26;
       slice = (stuck_slice + 4 * pass) % 8;
       key = key_in_slice(slice, 1);
-      $display("errors: tag bit 9 of way %0d stuck in slice %0d, chunk %06h", 3 - pass, slice, key);
+      $display("errors: tag bit %0d of way %0d stuck in slice %0d, chunk %06h", stuck_bit, 3 - pass, slice, key);
       full_set.delete();
       for (int s = 0; s < 8; s++) begin
         if (s == slice)
@@ -1444,7 +1468,7 @@ module avc_tb;
         for (int i = 0; i < 4; i++) begin
           do
             bystander = compose_key(3'(s), 8'(set % 256), 12'(random.next()));
-          while (chunk_now(bystander)[9] != 1'b0 || !place_key(bystander, 4));
+          while (chunk_now(bystander)[stuck_bit] != 1'b0 || !place_key(bystander, 4));
           full_set.push_back(bystander);
         end
       end
@@ -1452,11 +1476,15 @@ module avc_tb;
         if (i % 4 < 2)
           queue_request(i % 2, single_check(full_set[i], 1'b0));
       wait_drained(1000);
-      arm_injection(inject_value(slice, 3 - pass, 1'b0, 9, 1'b1));
-      for (int i = 0; i < full_set.size(); i++)
-        if (i % 4 >= 2)
+      arm_injection(inject_value(slice, 3 - pass, 1'b0, stuck_bit, 1'b1));
+
+      // Install the third ways before the fourth are looked up, so that the lookup reads a row
+      // that an install wrote while the bit was stuck elsewhere
+      for (int way = 2; way < 4; way++) begin
+        for (int i = way; i < full_set.size(); i += 4)
           queue_request(i % 2, single_check(full_set[i], 1'b0));
-      wait_drained(1000);
+        wait_drained(1000);
+      end
       ask(0, single_check(key, 1'b0));
       for (int i = 0; i < 3; i++)
         ask(i % 2, single_check(key, i == 1));
@@ -1479,6 +1507,55 @@ module avc_tb;
       check_counters(0);
     end
 
+    // Stuck data bit 54 of way 2, then 29 of way 3. In the chosen slice the chunk installed in
+    // that way takes a parity error, and so does its next install, while a full set in every
+    // other slice, whose chunks all hold 0 in the chosen bit, is untouched. Clearing only the
+    // enable bit stops the forcing.
+    for (int pass = 0; pass < 2; pass++) begin
+      int stuck_way;
+      int stuck_bit;
+      logic [22:0] victim;
+      stuck_way = 2 + pass;
+      stuck_bit = pass == 0 ? 54 : 29;
+      slice = random.below(8);
+      full_set.delete();
+      for (int s = 0; s < 8; s++) begin
+        do
+          set = empty_set();
+        while (set >> 8 != s);
+        for (int i = 0; i < 4; i++) begin
+          do
+            bystander = compose_key(3'(s), 8'(set % 256), 12'(random.next()));
+          while (chunk_now(bystander)[stuck_bit] != 1'b0 || !place_key(bystander, 4));
+          full_set.push_back(bystander);
+        end
+      end
+      victim = full_set[4 * slice + stuck_way];
+      $display("errors: data bit %0d of way %0d stuck in slice %0d, chunk %06h", stuck_bit, stuck_way, slice, victim);
+      for (int i = 0; i < full_set.size(); i++)
+        if (i % 4 < 2)
+          queue_request(i % 2, single_check(full_set[i], 1'b0));
+      wait_drained(1000);
+      setting = inject_value(slice, stuck_way, 1'b1, stuck_bit, 1'b1);
+      arm_injection(setting);
+      for (int i = 0; i < full_set.size(); i++)
+        if (i % 4 >= 2)
+          queue_request(i % 2, single_check(full_set[i], 1'b0));
+      wait_drained(1000);
+      foreach (full_set[i])
+        queue_request(i % 2, single_check(full_set[i], 1'b1));
+      wait_drained(1000);
+      foreach (full_set[i])
+        expect_fetches(full_set[i], full_set[i] == victim ? 2 : 1, "full sets while a data bit is stuck");
+      arm_injection(setting & ~INJECT_ENABLE);
+      ask(0, single_check(victim, 1'b0));
+      ask(1, single_check(victim, 1'b1));
+      expect_fetches(victim, 3, "stuck data bit released");
+      data_parity_low += 2;
+      data_parity_high += 2;
+      check_counters(0);
+    end
+
     // Tag error in an in-range chunk, then a shootdown of that segment only
     key = fresh_key(1);
     slice = hash_slice(key);
@@ -1490,6 +1567,37 @@ module avc_tb;
     ask(1, single_check(key, 1'b0));
     ask(0, single_check(key, 1'b1));
     expect_fetches(key, 2, "corrupted tag after shootdown");
+    check_counters(0);
+
+    // A parity error in the last lookup ahead of a barrier, which a low rsp0_ready holds back in
+    // the queue. The walk must wait until the repair has cleared the way. The refetch is
+    // uncorrectable, so a way left uncleared would give a second parity error.
+    slice = random.below(8);
+    hits.delete();
+    for (int i = 0; i < 12; i++) begin
+      hits.push_back(key_in_slice(slice, 1));
+      queue_request(i % 2, single_check(hits[i], 1'b0));
+    end
+    wait_drained(1000);
+    key = key_in_slice(slice, 1);
+    $display("errors: parity error in chunk %06h just ahead of a barrier in slice %0d", key, slice);
+    arm_injection(inject_value(slice, 0, 1'b1, 12, 1'b0));
+    ask(0, single_check(key, 1'b0));
+    memory.corrupt(address_of(key), 5, 40);
+    rsp_hold_low[0] = 1'b1;
+    foreach (hits[i])
+      queue_request(0, single_check(hits[i], 1'b1));
+    queue_request(0, single_check(key, 1'b0));
+    cycles(60);
+    shootdown_start(16'h0001, 16'h0000);
+    cycles(40);
+    rsp_hold_low[0] = 1'b0;
+    shootdown_finish();
+    wait_drained(1000);
+    ask(1, single_check(key, 1'b1));
+    expect_fetches(key, 3, "parity error ahead of a barrier");
+    data_parity_low += 1;
+    data_parity_high += 1;
     check_counters(0);
 
     // Corrupted fetch returns: double, single data bit, single check bit
@@ -1511,21 +1619,31 @@ module avc_tb;
     expect_fetches(key, 1, "check-bit fill");
     check_counters(0);
 
-    // One scrub in each slice, all looked up within four cycles
+    // A parity error and a scrub in each slice, in two sets that reach the slice in one cycle,
+    // the parity error first. The scrubbed chunk must wait for both repairs before its second
+    // look, or it would see its bad word again and be fetched.
     for (int s = 0; s < 8; s++) begin
+      parity_keys.push_back(key_in_slice(s, 1));
+      arm_injection(inject_value(s, 0, 1'b1, 2 + 7 * s, 1'b0));
+      ask(s % 2, single_check(parity_keys[s], 1'b0));
       scrubbed.push_back(key_in_slice(s, 1));
       arm_injection(inject_value(s, 0, 1'b0, 1 + 3 * s, 1'b0));
       ask(s % 2, single_check(scrubbed[s], 1'b0));
     end
-    $display("errors: eight scrubs in consecutive cycles");
-    fetches_before = memory.fetches;
-    for (int s = 0; s < 8; s++)
-      queue_request(s % 2, single_check(scrubbed[s], 1'b1));
+    $display("errors: eight parity errors and eight scrubs in consecutive cycles");
+    for (int s = 0; s < 8; s++) begin
+      queue_request(0, single_check(parity_keys[s], 1'b1));
+      queue_request(1, single_check(scrubbed[s], 1'b1));
+    end
     wait_drained(2000);
-    if (memory.fetches != fetches_before)
-      violation("a scrubbed chunk was fetched again");
+    for (int s = 0; s < 8; s++) begin
+      expect_fetches(parity_keys[s], 2, "parity error beside a scrub");
+      expect_fetches(scrubbed[s], 1, "scrub behind a parity repair");
+    end
     tag_corrected_low += 8;
     tag_corrected_high += 8;
+    data_parity_low += 8;
+    data_parity_high += 8;
 
     // Eight fill errors and eight misses in consecutive cycles
     for (int s = 0; s < 8; s++) begin
@@ -1913,7 +2031,7 @@ module avc_tb;
         run_merge();
       end
       "errors": begin
-        watchdog_edges = 30000;
+        watchdog_edges = 45000;
         run_errors();
       end
       "core_reset": begin
