@@ -1211,6 +1211,12 @@ module avc_tb;
     logic [22:0] same_set[$];
     logic [22:0] cold[$];
     logic [22:0] failing[$];
+    logic [22:0] scrubbed[$];
+    logic [22:0] in_flight[$];
+    logic [22:0] first;
+    logic [22:0] second;
+    logic [22:0] warm;
+    logic [47:0] word;
     int slice;
     int set;
     int uncorrectable_before;
@@ -1246,13 +1252,23 @@ module avc_tb;
     wait_drained(3000);
     expect_fetches(burst, 1, "burst to one chunk");
 
-    // Twenty-five cold chunks in every slice fill each merge buffer with owners
+    // Twenty-five cold chunks in every slice fill each merge buffer with owners. Two chunks of
+    // slice 0 with a flipped tag bit follow its 16th and 21st owner, so that their second looks
+    // come from entry 16 and from an entry above 20.
     for (int i = 0; i < 200; i++)
       owners.push_back(key_in_slice(i % 8, 1));
-    $display("merge: 25 cold chunks in every slice with fills held");
+    for (int i = 0; i < 2; i++) begin
+      scrubbed.push_back(key_in_slice(0, 1));
+      arm_injection(inject_value(0, 0, 1'b0, 5 + i, 1'b0));
+      ask(0, single_check(scrubbed[i], 1'b0));
+    end
+    $display("merge: 25 cold chunks in every slice with fills held, two scrubs in slice 0 behind them");
     memory.hold = 1'b1;
-    foreach (owners[i])
+    foreach (owners[i]) begin
       queue_request(i % 2, single_check(owners[i], 1'b0));
+      if (i == 8 * 15 || i == 8 * 20)
+        queue_request(0, single_check(scrubbed[i / 160], 1'b1));
+    end
     cycles(400);
     foreach (owners[i])
       if (memory.fetches_of(address_of(owners[i])) > 1)
@@ -1262,6 +1278,107 @@ module avc_tb;
     foreach (owners[i])
       queue_request(i % 2, single_check(owners[i], 1'b1));
     wait_drained(5000);
+    foreach (owners[i])
+      queue_request(i % 2, single_check(owners[i], 1'b0));
+    wait_drained(3000);
+    foreach (owners[i])
+      expect_fetches(owners[i], 1, "cold chunk asked again once its fill returned");
+    foreach (scrubbed[i])
+      expect_fetches(scrubbed[i], 1, "scrubbed chunk behind a full merge buffer");
+    tag_corrected_low += 2;
+    tag_corrected_high += 2;
+
+    // Thirty fetches, sixteen of them from slice 0, are held across a full-range barrier and
+    // fetched again. The chunks cached above miss once more.
+    for (int i = 0; i < 30; i++)
+      in_flight.push_back(key_in_slice(i < 16 ? 0 : (i - 14) / 2, 1));
+    $display("merge: 30 fetches in flight across a full-range shootdown");
+    memory.hold = 1'b1;
+    foreach (in_flight[i]) begin
+      word = single_check(in_flight[i], i % 3 == 0);
+      queue_request(i % 2, word, 1'b1, permission(~chunk_now(in_flight[i]), word));
+    end
+    wait_fetches(30, 1000);
+    foreach (in_flight[i])
+      change_chunk(in_flight[i], ~chunk_now(in_flight[i]));
+    foreach (owners[i])
+      change_chunk(owners[i], ~chunk_now(owners[i]));
+    shootdown_start(16'h0000, 16'hFFFF);
+    cycles(20);
+    memory.hold = 1'b0;
+    shootdown_finish();
+    wait_drained(3000);
+    foreach (in_flight[i])
+      expect_fetches(in_flight[i], 2, "chunk in flight across the barrier");
+    foreach (owners[i])
+      queue_request(i % 2, single_check(owners[i], i % 2 == 0));
+    wait_drained(5000);
+    foreach (owners[i])
+      expect_fetches(owners[i], 2, "cached chunk after a full-range shootdown");
+
+    // In every slice two uncorrectable owners take entries 0 and 1, with requests parked on both
+    $display("merge: two uncorrectable fills in every slice with misses behind them");
+    memory.latency_min = 0;
+    memory.latency_max = 0;
+    for (int s = 0; s < 8; s++) begin
+      first = key_in_slice(s, 1);
+      second = key_in_slice(s, 1);
+      memory.corrupt(address_of(first), 3, 40);
+      memory.corrupt(address_of(second), 9, 61);
+      cold.delete();
+      for (int i = 0; i < 8; i++)
+        cold.push_back(key_in_slice(s, 1));
+      memory.hold = 1'b1;
+      queue_request(0, single_check(first, 1'b0), 1'b1, STATUS_TABLE_ERROR);
+      for (int i = 0; i < 7; i++)
+        queue_request(0, single_check(second, i % 2 == 1), 1'b1, STATUS_TABLE_ERROR);
+      queue_request(0, single_check(first, 1'b1), 1'b1, STATUS_TABLE_ERROR);
+      wait_fetches(2, 500);
+      cycles(30);
+      memory.release_budget = 2;
+      memory.hold = 1'b0;
+      foreach (cold[i])
+        queue_request(1, single_check(cold[i], 1'b0));
+      cycles(60);
+      memory.release_budget = -1;
+      wait_drained(2000);
+    end
+
+    // In every slice an uncorrectable owner in entry 5 with one request parked in entry 8 on
+    // channel 1, whose answer waits for a response credit while misses on channel 0 take the
+    // free entries. The owner must stay until that answer has left with table error.
+    $display("merge: an uncorrectable fill whose last answer waits for rsp1_ready, in every slice");
+    for (int s = 0; s < 8; s++) begin
+      warm = key_in_slice(s, 1);
+      ask(1, single_check(warm, 1'b0));
+      first = key_in_slice(s, 1);
+      memory.corrupt(address_of(first), 17, 50);
+      cold.delete();
+      for (int i = 0; i < 17; i++)
+        cold.push_back(key_in_slice(s, 1));
+      memory.hold = 1'b1;
+      rsp_hold_low[1] = 1'b1;
+      for (int i = 0; i < 7; i++) begin
+        if (i == 5)
+          queue_request(0, single_check(first, 1'b0), 1'b1, STATUS_TABLE_ERROR);
+        queue_request(0, single_check(cold[i], 1'b0));
+      end
+      wait_fetches(8, 500);
+      queue_request(1, single_check(first, 1'b1), 1'b1, STATUS_TABLE_ERROR);
+
+      // Nine held hits fill the slice's channel 1 buffer in the collector and the rsp1 register
+      for (int i = 0; i < 9; i++)
+        queue_request(1, single_check(warm, i % 2 == 1));
+      cycles(40);
+      memory.hold = 1'b0;
+      for (int i = 7; i < 17; i++)
+        queue_request(0, single_check(cold[i], 1'b0));
+      cycles(100);
+      rsp_hold_low[1] = 1'b0;
+      wait_drained(2000);
+    end
+    memory.latency_min = 2;
+    memory.latency_max = 12;
 
     // Six chunks of one set, back to back, with fills returning among the lookups
     set = empty_set();
