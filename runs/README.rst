@@ -45,3 +45,12 @@ from a report, a review or a failing test, written in its commit message.
    "level", "die width um", "die height um", "die area um2", "utilization"
    "avc_slice", "127.872", "128.520", "16,434", "52.85% placed (target 53%), 54.13% routed, of the 16,186 um2 core"
    "avc_top", "326.160", "557.820", "181,939", "eight slice outlines in four mirrored pairs, a 70.4 um spine and 11.8 um channels"
+
+Rebuild from a clean checkout
+-----------------------------
+
+A clean clone of commit 5579d17, with an empty build folder and an empty HOME, rebuilt both levels
+with ``make slice-gds slice-views slice-image slice-paths top-gds top-images`` in about 7 minutes. The
+slice netlist, both DEFs, the top netlist, the slice's LEF and Liberty views, the path report and
+the pictures came out byte for byte as in the runs S15 and T19. The two GDS files have the same
+records, and differ only in the dates of the library and cell headers.

@@ -1,9 +1,11 @@
 Sign-off runs
 =============
 
-Each level was routed and run through the whole sign-off command once. The
-slice was built from the RTL of commit 8ef8d7b and the top from the same
-RTL with the slice's routed views. Neither level is signed off.
+Each level was routed and run through the whole sign-off command, first on
+runs 14 and T16/T17 and then on runs S15 and T19 with the strengthened bench.
+Both were built from the RTL of commit 8ef8d7b, the top with the slice's
+routed views. Neither level is signed off. The second pair of runs is at the
+end, under "Whole runs on S15 and T19".
 
 Slice, first whole run
 ----------------------
@@ -120,3 +122,53 @@ slice-budgets`` finds the slice's 500 ps outside budget missed by 31.0 ps on
 although the flat paths through those pins meet with 135 ps or more to
 spare. ``make clock-skew`` gives 56.2 ps at SS and 28.4 ps at FF across both
 levels, against 100 ps.
+
+
+Whole runs on S15 and T19
+-------------------------
+
+Slice
+~~~~~
+
+``signoff run signoff/avc_slice.toml --record -j 8 --out build/signoff/avc_slice``,
+23 minutes, with the bench of commit 433b0b2. SIGNOFF OPEN: 26 checks pass,
+and the mutant draw misses its bar by one mutant, as listed in signoff/pending.
+The run wrote the slice's 17 figures to runs/signoff.csv.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN avc_slice (not signed off): 26 passed; open: mutants
+
+.. csv-table::
+   :header-rows: 1
+
+   "figure", "run 14", "run 15"
+   "setup WNS, func, SS", "+23.5 ps", "+28.5 ps (fill_slice[2] to fill_hit_error[21])"
+   "hold WNS, func, FF", "+5.8 ps", "+9.5 ps"
+   "clock port skew, SS", "15.2 ps", "11.0 ps"
+   "IR drop VDD / VSS", "0.475% / -", "0.371% / 0.304%"
+   "power", "25.9 mW", "25.8 mW"
+   "coverage, lines / branches", "100% / 99%", "100% / 99.2% (merge lines 320 and 321 not reached)"
+   "mutants, all / control", "18 / 16 of 30 / 20", "25 / 19 of 30 / 20"
+
+The five survivors in the draw of all modules change nothing at the top's
+ports that the specification fixes: 24 (the read-modify-write busy flag low
+in its write cycle) lets the shootdown walk start one cycle earlier; 28 (the
+older lane's claim on a miss that both lanes of a pair share) shows only at
+the slice's ``miss_entry`` port; 15 changes only the order of installs; 23
+leaves a drop flag on an entry that nothing reads until it is written again,
+and its equivalence proof did not finish; 26 needs an owner's install, a
+response-credit stall and a new fill to meet in one cycle. The analysis of
+each, from the RTL, found no fault of the design, and the bench has no check
+for them.
+
