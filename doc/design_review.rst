@@ -107,7 +107,7 @@ to R14.
      - medium
      - Bumps are modelled as pad-sized strap segments on M9. The limit is
        split as 0.5% to the slice and 2.5% to the top.
-     - Sign-off IR-drop figure of each level (slice 0.371%, top in the run records)
+     - Sign-off IR-drop figure of each level (slice 0.371%, top 1.130%)
    * - R11
      - Up to nine error and event pulses a core cycle cannot be counted by
        registers clocked at 100 MHz.

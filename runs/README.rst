@@ -7,7 +7,9 @@ and 27 ps uncertainty. Hold is at FF after the clock tree and at SS before
 it, where clocks are still ideal. Area is the standard-cell area without
 fill, taps and macros. Each run that decided something has its record in
 this folder, in the slice layout runs, the top layout runs, the sign-off runs,
-and the row update paths and IR drop.
+and the row update paths and IR drop. The file signoff.csv holds the main figures
+of the last whole sign-off run of each level. It is written by the sign-off command
+(``signoff run ... --record``, as ``make signoff`` runs it) and is not edited by hand.
 
 .. csv-table::
    :header-rows: 1

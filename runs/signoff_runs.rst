@@ -172,3 +172,51 @@ response-credit stall and a new fill to meet in one cycle. The analysis of
 each, from the RTL, found no fault of the design, and the bench has no check
 for them.
 
+Top
+~~~
+
+``signoff run signoff/avc_top.toml --record -j 8 --out build/signoff/avc_top``,
+74 minutes, 60 of them in drc, on run T19 with the slice of run 15. SIGNOFF
+OPEN: 28 checks pass, and only the level check is open, because the slice's
+own run says OPEN. The run wrote the top's 19 figures to runs/signoff.csv.
+
+::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 370 of the die's 1848 windows; --seed draws others
+            note: 516203 markers lie in 16 rules that stock blocks break too, and are not judged
+    OPEN  levels       0 of 1 items passed
+            fail avc_slice: build/signoff/avc_slice/report.json says OPEN
+    PASS  goals        4 of 4 items passed
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN avc_top (not signed off): 28 passed; open: levels
+
+.. csv-table::
+   :header-rows: 1
+
+   "figure", "run T17 (second whole run)", "run T19"
+   "setup WNS, func, SS", "+19.0 ps (slack run after the shift constraint fix)", "+58.0 ps (return_data_q to fill_error)"
+   "hold WNS, func, FF", "+8.8 ps", "+5.7 ps"
+   "setup WNS, shift, SS", "met after the constraint fix", "+3,658 ps"
+   "IR drop VDD / VSS", "1.14% / 1.11%", "1.130% / 1.103%"
+   "power, with the eight slices", "223.5 mW", "222.8 mW"
+   "coverage, lines / branches", "100% / 99.3%", "100% / 99.3%"
+   "mutants, all / control", "25 / 17 of 30 / 20", "28 / 20 of 30 / 20"
+   "drc", "no marker beyond the stock rules", "no marker beyond the stock rules"
+
+The two survivors of the top's draw are 12 (a tag bit of an idle
+read-modify-write, which toggles twice before the tag is used; its proof did
+not finish at this size) and 21 (the APB side of the configuration
+acknowledge synchronizer, whose one-cycle drop the 909 ps core clock always
+sees).
+
+Flat timing on these two runs (``make flat-timing``, ``slice-budgets``,
+``clock-skew`` and ``design-targets`` on build/signoff) passed: ``func``
+setup +21.4 ps at SS and hold +6.2 ps at FF, the slice budgets in all eight
+placements with +0.5 ps at the closest, skew across levels 57.2 ps at SS and
+30.4 ps at FF, SLVT 1.9% of the slice's cells and 5.5% of the top's.
+

@@ -45,6 +45,6 @@ workload's power.
 
    "level", "run", "VDD", "VSS", "share", "where"
    "slice", "15", "0.371%", "0.304%", "0.5%", "VDD at the clock buffer of u_data_ram1; VSS at a leaf clock buffer"
-   "top", "19", "TOP_VDD", "TOP_VSS", "2.5%", "TOP_WHERE"
+   "top", "19", "1.130%", "1.103%", "2.5%", "VDD over u_slice0, VSS over u_slice1, with each slice at the 25.8 mW of its own run"
 
 The slice's drop was 0.475% in run 14. Both levels together stay below the whole 3%.

@@ -1,0 +1,37 @@
+name,figure,value
+avc_slice,bench_checks_per_cycle,2
+avc_slice,bench_hit_latency_cycles,9
+avc_slice,bench_shootdown_cycles,529
+avc_slice,bench_workload_window_end_ns,7677.4
+avc_slice,bench_workload_window_start_ns,2223.4
+avc_slice,cell_area_um2,4463
+avc_slice,core_area_um2,16185.9
+avc_slice,die_area_um2,16434.1
+avc_slice,excepted_endpoints,0
+avc_slice,exceptions,2
+avc_slice,hold_slack_ns,0.009488
+avc_slice,period_ns,0.909
+avc_slice,power_mw,25.7617
+avc_slice,setup_slack_ns,0.028511
+avc_slice,synth_cells,23783
+avc_slice,timed_endpoints,23410
+avc_slice,wire_length_um,247213
+avc_top,bench_checks_per_cycle,2
+avc_top,bench_hit_latency_cycles,9
+avc_top,bench_shootdown_cycles,529
+avc_top,bench_workload_window_end_ns,7677.4
+avc_top,bench_workload_window_start_ns,2223.4
+avc_top,cell_area_um2,4260.77
+avc_top,checks_per_ns,2.20022
+avc_top,core_area_um2,36846.9
+avc_top,die_area_um2,181939
+avc_top,excepted_endpoints,7514
+avc_top,exceptions,11
+avc_top,hold_slack_ns,0.005657
+avc_top,max_delays_ns,0.909
+avc_top,period_ns,0.909
+avc_top,power_mw,222.83
+avc_top,setup_slack_ns,0.058049
+avc_top,synth_cells,16364
+avc_top,timed_endpoints,40032
+avc_top,wire_length_um,734116
