@@ -252,10 +252,12 @@ stage earlier and registered. An entry that the lookup ahead writes while
 that compare is made is compared with the key of that lookup instead. A
 compare made when the lookup is issued would be several cycles old by then,
 and it would create a second owner or strand a request behind a fill that
-has already answered. In a pair the older lane decides first. When both
-miss on a chunk that has no live owner, the older one owns the fetch and
-the younger parks on the entry that the older one writes at the same edge.
-A parked entry records its owner's index, and a fill answers exactly the
+has already answered. A miss, or a lookup that waits for a repair, takes
+the free entry with the lowest index, and in a pair lane 0 takes the lower
+of the two. In a pair the older lane decides first. When both miss on a
+chunk that has no live owner, the older one owns the fetch and the younger
+parks on the entry that the older one writes at the same edge, so
+``miss_entry`` names the older lane's entry. A parked entry records its owner's index, and a fill answers exactly the
 entries that point at its owner. An owner is freed only after its own
 return, and never at an edge at which a lookup parks on it.
 

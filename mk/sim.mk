@@ -70,3 +70,46 @@ sim: $(SIM_BUILD)/files.f
 	@tail -n 1 $(SIM_BUILD)/logs/sim_$(TEST).log | grep -qx "BENCH PASS"
 
 TARGETS += bench sim
+
+# Slice testbench: the slice alone, with the sources and runs that its sign-off configuration names
+SLICE_BENCH_BUILD := $(BUILD)/sim_slice
+SLICE_BENCH_CONFIG := signoff/avc_slice.toml
+slice_bench_query = $(shell python3 -c "import json, tomllib; d = json.load(open('designs/avc_slice.json')); \
+	b = tomllib.load(open('$(SLICE_BENCH_CONFIG)', 'rb'))['extra_bench'][0]; $(1)" 2>/dev/null)
+SLICE_BENCH_TOP = $(call slice_bench_query,print(b['top']))
+SLICE_BENCH_SOURCES = $(call slice_bench_query,print(' '.join(d['files'] + b['files'])))
+
+$(SLICE_BENCH_BUILD)/files.f: designs/avc_slice.json $(SLICE_BENCH_CONFIG) sim-refresh
+	@mkdir -p $(@D)
+	@test -n "$(SLICE_BENCH_SOURCES)" || { echo "sim: no slice bench in $(SLICE_BENCH_CONFIG)"; exit 1; }
+	@printf '%s\n' $(BENCH_CELLS) $(SLICE_BENCH_SOURCES) > $@.part
+	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+$(SLICE_BENCH_BUILD)/runs.txt: $(SLICE_BENCH_CONFIG) sim-refresh
+	@mkdir -p $(@D)
+	@python3 -c "import tomllib; [print(p) for p in tomllib.load(open('$(SLICE_BENCH_CONFIG)', 'rb'))['extra_bench'][0]['plusargs']]" > $@.part
+	@cmp -s $@.part $@ && rm $@.part || mv $@.part $@
+
+$(SLICE_BENCH_BUILD)/verilator/Vbench: $(SLICE_BENCH_BUILD)/files.f $(shell cat $(SLICE_BENCH_BUILD)/files.f 2>/dev/null)
+	@echo "sim: building the slice bench in Verilator"
+	@rm -rf $(@D)
+	@$(VERILATOR) $(filter-out --top-module $(BENCH_TOP),$(VERILATOR_FLAGS)) --top-module $(SLICE_BENCH_TOP) \
+		--prefix Vbench --Mdir $(@D) -f $< > $(SLICE_BENCH_BUILD)/verilator_build.log 2>&1 \
+		|| { tail -n 30 $(SLICE_BENCH_BUILD)/verilator_build.log; exit 1; }
+
+.PHONY: bench-slice
+bench-slice: $(SLICE_BENCH_BUILD)/verilator/Vbench $(SLICE_BENCH_BUILD)/runs.txt
+	@failed=0; \
+	while read -r plusargs; do \
+		log=$(SLICE_BENCH_BUILD)/$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g').log; \
+		$< $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+		last=$$(sed '/^- .*Verilog \$$finish/,$$d; /^- S i m u l a t i o n/,$$d' $$log | grep -v '^ *$$' | tail -n 1); \
+		if [ "$$last" = "BENCH PASS" ] && ! grep -q -e "BENCH FAIL" -e "%Error" -e "%Fatal" $$log; then \
+			echo "PASS $$plusargs"; \
+		else \
+			echo "FAIL $$plusargs, log $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done < $(SLICE_BENCH_BUILD)/runs.txt; \
+	test $$failed -eq 0
+
+TARGETS += bench-slice

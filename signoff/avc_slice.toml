@@ -18,6 +18,13 @@ sdc = ["constraints/avc_slice_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the slice alone, for the rules that only its own ports show
+[[extra_bench]]
+top = "avc_slice_tb"
+files = ["model/avc_ref_pkg.sv", "tb/avc_tb_pkg.sv", "tb/avc_slice_tb.sv"]
+plusargs = ["+test=ownership", "+test=traffic"]
+timescale = "1ns/1ps"
+
 # port budgets, functional mode; the scan entries come before "*", which they loosen
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
