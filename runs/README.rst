@@ -56,3 +56,8 @@ with ``make slice-gds slice-views slice-image slice-paths top-gds top-images`` i
 slice netlist, both DEFs, the top netlist, the slice's LEF and Liberty views, the path report and
 the pictures came out byte for byte as in the runs S15 and T19. The two GDS files have the same
 records, and differ only in the dates of the library and cell headers.
+
+A second clean clone, of commit 2f26ebc, ran ``make signoff`` as one command: both levels from the
+RTL to GDS, both whole sign-off runs and the project's own checks, in 2 hours 7 minutes. Every part
+passed, both levels say SIGNOFF PASS, and the layouts again equal those of S15 and T19 (the sign-off
+runs, under "Slice testbench and the signed-off pair").

@@ -2,10 +2,11 @@ Sign-off runs
 =============
 
 Each level was routed and run through the whole sign-off command, first on
-runs 14 and T16/T17 and then on runs S15 and T19 with the strengthened bench.
-Both were built from the RTL of commit 8ef8d7b, the top with the slice's
-routed views. Neither level is signed off. The second pair of runs is at the
-end, under "Whole runs on S15 and T19".
+runs 14 and T16/T17, then on runs S15 and T19 with the strengthened bench,
+and last on the same layouts rebuilt by ``make signoff`` from a clean clone,
+with the slice's own testbench added. All were built from the RTL of commit
+8ef8d7b, the top with the slice's routed views. The last pair says SIGNOFF
+PASS at both levels, under "Slice testbench and the signed-off pair".
 
 Slice, first whole run
 ----------------------
@@ -220,3 +221,94 @@ setup +21.4 ps at SS and hold +6.2 ps at FF, the slice budgets in all eight
 placements with +0.5 ps at the closest, skew across levels 57.2 ps at SS and
 30.4 ps at FF, SLVT 1.9% of the slice's cells and 5.5% of the top's.
 
+
+Slice testbench and the signed-off pair
+---------------------------------------
+
+Four of the five slice survivors above change nothing that the top's ports
+show, and the top-level bench cannot tell the fifth (28) from the design. A
+testbench of the slice alone (tb/avc_slice_tb.sv, ``make bench-slice``, run
+by the sign-off command as an extra bench of the slice) now drives its ports
+as the top does and checks them against a table model. Its ``ownership`` run
+holds a pair of lookups behind a shootdown barrier so that the lane-1 request
+is the older, and checks that the pair fetches once and that ``miss_entry``
+names the older lane's entry, as the specification (section "Merge buffer")
+states. Mutant 28 fails that run, and the unchanged RTL passes both runs.
+
+``make signoff`` then ran as one command in a clean clone of commit 2f26ebc
+(empty build folder), which rebuilt both levels from the RTL to GDS and ran
+both whole sign-off runs with ``--record`` and the project's own checks.
+
+::
+
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+            note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.2% by the design's own bench alone, which is what binds at a release
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 83.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 15 (all): rtl/avc_slice_merge.sv:70: u_merge.installable[0] stuck at 0 ...
+            note: survivor 23 (all): rtl/avc_slice_merge.sv:544: u_merge.fill_hit[1] stuck at 0 ...
+            note: survivor 24 (all): rtl/avc_slice_rmw.sv:256: u_rmw.state[2] stuck at 0 ...
+            note: survivor 26 (all): rtl/avc_slice_merge.sv:427: '!owner[x]' inverted ...
+    SIGNOFF PASS avc_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+
+The top's run, on the same clone after the slice's, compared the locked
+limits of both levels and passed every check, the level check among them,
+which reads the slice's verdict.
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 370 of the die's 1848 windows; --seed draws others
+            note: 516203 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS avc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The summary that ``make signoff`` wrote (build/signoff/summary.txt), with
+the seconds of each part on eight jobs:
+
+::
+
+    slice layout       PASS     183 s
+    slice sign-off     PASS    1531 s
+    top layout         PASS     209 s
+    top sign-off       PASS    5270 s
+    flat timing        PASS     134 s
+    slice budgets      PASS      86 s
+    clock skew         PASS      87 s
+    design targets     PASS      18 s
+    slice scan shift   PASS       9 s
+    top scan shift     PASS      68 s
+    reset, RTL         PASS       2 s
+    reset, netlist     PASS       7 s
+
+The rebuilt slice and top netlists, DEFs and slice views equal those of the
+runs S15 and T19 byte for byte, and both GDS files hold the same cells and
+geometry. Every figure of both levels in runs/signoff.csv came out as
+before, so the file is unchanged, and so are the flat timing figures
+(``func`` setup +21.4 ps at SS, hold +6.2 ps at FF, skew across levels
+57.2 ps at SS and 30.4 ps at FF, SLVT 1.9% and 5.5%).
+
+Left open or unchecked:
+
+* The slice run in the clone found no locked limits beside it and says
+  N/A for the lock. The top's run compared both locked files and passed.
+* At a release the sign-off command counts only the design's own bench.
+  The top-level bench alone catches 25 of the slice's 30 mutants (83.3%),
+  below the 85% bar, so a release run of the slice would fail there.
+* The slice survivors 15, 23, 24 and 26 stand for the reasons given under
+  "Whole runs on S15 and T19". Mutant 26 shows only if an owner is freed
+  while a child still waits, and its entry is taken by a new miss and filled
+  before the child answers. The child waits only while lower entries answer
+  or while the answer stage is held, and a held answer stops every new
+  lookup. The analysis found no sequence that fits in that time, but did not
+  prove that none exists, and no test reaches it.
+* The top survivors 12 and 21 stand as before.
+* drc ran on 370 of the top's 1,848 windows, as the command draws them.

@@ -11,8 +11,9 @@ three 256x128 SRAMs each) in four mirrored pairs around a spine, under the top `
 ## Targets and results
 
 The RTL is frozen at commit 8ef8d7b. The layout figures come from the routed slice of run S15 and
-the routed top of run T19 (runs/), built from that RTL by the flow as of commit fc8df53, and from
-the whole sign-off runs on them, with the bench of commit 433b0b2 (runs/signoff_runs.rst).
+the routed top of run T19 (runs/), and from the whole sign-off runs on them. `make signoff` rebuilt
+both layouts from a clean clone of commit 2f26ebc, byte for byte as in those runs but for GDS header
+dates, and ran both whole sign-off runs and the project's own checks on them (runs/signoff_runs.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -33,21 +34,22 @@ the whole sign-off runs on them, with the bench of commit 433b0b2 (runs/signoff_
 | top size | about 15,000 cells | 16,364 after synthesis, 26,636 routed | top sign-off |
 | outline | about 1.7 to 1 | top 326.160 x 557.820 um (1.71), slice 127.872 x 128.520 um | layout |
 | coverage | 90% of lines and branches | 100% lines at both levels, branches 99.2% (slice), 99.3% (top) | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%; slice 83% and 95% | sign-off mutants |
+| mutants | 85% of 30, 70% of 20 in control | top 93% and 100%; slice 87% and 95% with the slice bench, 83% and 95% with the top-level bench alone | sign-off mutants |
 
-**The design is not signed off.** The top's whole run says SIGNOFF OPEN: every check passes
-but the level check, which waits for the slice. The slice's whole run says SIGNOFF OPEN as well:
-every check passes but the mutant draw over all modules, where the bench catches 25 of 30 mutants
-against the 26 required. The five survivors, with the reason each escapes the bench, stand in
-signoff/pending. The RTL is frozen, and a clean checkout rebuilds both levels to the same netlists, DEFs, views
-and GDS records (runs/README.rst).
+**Both levels are signed off.** The whole runs that `make signoff` made say SIGNOFF PASS at the
+slice (26 checks pass, the rest not applicable) and at the top (29 checks pass, the level check among
+them), with nothing pending. The slice reaches its mutant bar only with its own testbench
+(tb/avc_slice_tb.sv), which the sign-off command counts as an extra bench and leaves out at a
+release; with the top-level bench alone the slice's draw stands at 25 of 30, so a release run would
+fail there. The survivors of both draws, and why no test reaches them, are in runs/signoff_runs.rst.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks |
-| `make bench` | every testbench run in Verilator, as the sign-off command runs them |
+| `make bench` | every run of the top-level testbench in Verilator, as the sign-off command runs them |
+| `make bench-slice` | the runs of the slice's own testbench |
 | `make slice-place`, `make top-place` | synthesis to placement of one level |
 | `make slice-gds`, `make top-gds` | the routed level and its GDS |
 | `make signoff` | both levels from the RTL to GDS, a whole sign-off run at each level that renews runs/signoff.csv, and the project's own checks (flat timing, slice budgets, skew, design targets, scan shift, four-state reset) |
