@@ -163,8 +163,10 @@ macro, an estimate.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed databases of both
-levels into ``build/handoff``.
+``make handoff`` writes the views of both levels from their routed
+databases, one folder per level under ``build/handoff`` (``avc_top`` and
+``avc_slice``), and holds them to one another. The slice's views are the ones
+that the top was built and signed off with.
 
 .. list-table::
    :header-rows: 1
@@ -173,16 +175,50 @@ levels into ``build/handoff``.
    * - View
      - Content
    * - GDS
-     - ``avc_top`` with the eight slice layouts merged in
+     - ``avc_top.gds`` with the eight slice layouts merged in; ``avc_slice.gds``.
+       The SRAMs are black boxes, drawn as their LEF pins.
    * - LEF
-     - Abstracts of ``avc_top`` and ``avc_slice``
+     - Abstracts of both levels: the outline, every pin, ``VDD`` and ``VSS``,
+       and each used layer blocked over the die
    * - Liberty
-     - Timing models of ``avc_top`` and ``avc_slice``, one file per
-       corner
+     - Timing models of both levels at SS (0.63 V, 100 C), TT and FF, one file
+       per corner, each written in a session that loads that corner alone,
+       from the functional constraints without their port drivers, on the
+       extracted wires and the clock trees as built
    * - Netlist
-     - Routed Verilog netlists of both levels
+     - Routed Verilog netlists of both levels, fill and tap cells left out
+       of the slice's
    * - SPEF
-     - Extracted parasitics of both levels, one file per corner
+     - Extracted parasitics with couplings, one file per level, since one set
+       of RC rules serves every corner. The top's file holds the top's own
+       nets; each slice copy takes the slice's file under its instance name
+       (``u_slice0`` to ``u_slice7``).
    * - SDC
-     - Constraints of ``avc_top`` for the ``func`` and ``shift`` modes,
-       with the port budgets above
+     - The constraints of each level for the ``func`` and ``shift`` modes, as
+       in ``constraints/``, with the port budgets above
+
+The check (``scripts/check_handoff.py``) reads every file of a level and
+fails unless the netlist's port bits are exactly the LEF's signal pins, each
+Liberty cell's pins and the SPEF's ports; the LEF has ``VDD`` and ``VSS``; each
+Liberty library names its corner; the GDS has the level as its one top cell,
+spanning the LEF outline, with eight ``avc_slice`` instances in the top's; and
+each SDC creates every clock of the level. It writes ``MANIFEST.txt`` with the
+size and SHA-256 of each file. ``make handoff-selftest`` damages one file at a
+time in copies of the slice's folder (a LEF pin removed, a Liberty cell
+renamed, the SPEF design renamed, the GDS top cell renamed, a clock removed
+from an SDC, the netlist deleted), and passes only when the check fails on
+each.
+
+Limits of the views:
+
+- The timing models leave out exceptions with ``-through`` or ``-to``. The
+  top's are the crossings between ``clk`` and ``apb_pclk``. In the top's SS
+  model each port's checks and arcs refer to its own clock alone (the
+  ``apb_`` ports and one scan chain's ports to ``apb_pclk``, the rest to
+  ``clk``), besides the combinational arcs from ``rst_n`` to the ready
+  outputs, so no port arc crosses from one clock to the other.
+- The slice's SRAM paths rest on the SRAM's own timing view, which is typical
+  only; the slice's sign-off notes them as estimates.
+- The slice number inputs of each slice copy are tied at the top. The model
+  writer notes that gates behind tied pins may switch as one; their arcs are
+  those of the slice's own view.

@@ -20,7 +20,8 @@ SIGNOFF_PARTS := \
 	"slice scan shift|$(MAKE) scan-shift-slice DFT_SLICE_SCAN=$(BUILD)/avc_slice/final/avc_slice.v" \
 	"top scan shift|$(MAKE) scan-shift-top DFT_SLICE_SCAN=$(BUILD)/avc_slice/final/avc_slice.v DFT_TOP_SCAN=$(BUILD)/avc_top/final/avc_top.v" \
 	"reset, RTL|$(MAKE) reset-x-rtl" \
-	"reset, netlist|$(MAKE) reset-x-netlist"
+	"reset, netlist|$(MAKE) reset-x-netlist" \
+	"hand-off views|$(MAKE) handoff handoff-selftest"
 
 .PHONY: signoff
 signoff:

@@ -52,7 +52,8 @@ fail there. The survivors of both draws, and why no test reaches them, are in ru
 | `make bench-slice` | the runs of the slice's own testbench |
 | `make slice-place`, `make top-place` | synthesis to placement of one level |
 | `make slice-gds`, `make top-gds` | the routed level and its GDS |
-| `make signoff` | both levels from the RTL to GDS, a whole sign-off run at each level that renews runs/signoff.csv, and the project's own checks (flat timing, slice budgets, skew, design targets, scan shift, four-state reset) |
+| `make signoff` | both levels from the RTL to GDS, a whole sign-off run at each level that renews runs/signoff.csv, and the project's own checks (flat timing, slice budgets, skew, design targets, scan shift, four-state reset, hand-off views) |
+| `make handoff` | the hand-off views of both levels in build/handoff (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, SDC of each mode), held to one another by a check that `make handoff-selftest` sees fail on damaged copies |
 | `make slice-paths` | the read-modify-write, walk and fill paths of the routed slice at SS |
 | `make model` | the protocol models in Murphi (outside CI) |
 
