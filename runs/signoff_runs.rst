@@ -6,7 +6,9 @@ runs 14 and T16/T17, then on runs S15 and T19 with the strengthened bench,
 and last on the same layouts rebuilt by ``make signoff`` from a clean clone,
 with the slice's own testbench added. All were built from the RTL of commit
 8ef8d7b, the top with the slice's routed views. The last pair says SIGNOFF
-PASS at both levels, under "Slice testbench and the signed-off pair".
+PASS at both levels, under "Slice testbench and the signed-off pair". At
+the release bars the top passes and the slice fails at its mutant bar alone,
+under "Release runs, more DRC windows and the hand-off views".
 
 Slice, first whole run
 ----------------------
@@ -312,3 +314,115 @@ Left open or unchecked:
   prove that none exists, and no test reaches it.
 * The top survivors 12 and 21 stand as before.
 * drc ran on 370 of the top's 1,848 windows, as the command draws them.
+
+Release runs, more DRC windows and the hand-off views
+-----------------------------------------------------
+
+The same layouts (S15 and T19, built from the frozen RTL) ran again in the
+working checkout, with the locked limits beside it, as three whole runs one
+after another on eight jobs.
+
+The slice's whole run, as ``make signoff`` runs it but without ``--record``,
+compared both locked files and held all 19 recorded figures within their 2%:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS avc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The top at ``--release``, the bars at which nothing may be open and only each
+design's own bench counts, passed every check in 78 minutes:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1259 s
+            note: survivor 12 (all): rtl/avc_slice_rmw.sv:126: u_slice1.u_rmw.op_tag[7] inverted ...
+            note: survivor 21 (all): rtl/avc_sync.sv:13: u_apb_regs.u_config_ack_sync.stage1 stuck at 0
+    PASS  drc          3 of 3 items passed, 4622 s
+            note: the deck ran on 370 of the die's 1848 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS avc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The slice at ``--release`` (its own output folder, so that the top's level
+check kept reading the whole run above) failed at the mutant bar alone, as
+the earlier runs foretold:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 1495 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+            note: survivor 15 (all): rtl/avc_slice_merge.sv:70: u_merge.installable[0] stuck at 0 ...
+            note: survivor 23 (all): rtl/avc_slice_merge.sv:544: u_merge.fill_hit[1] stuck at 0 ...
+            note: survivor 24 (all): rtl/avc_slice_rmw.sv:256: u_rmw.state[2] stuck at 0 ...
+            note: survivor 26 (all): rtl/avc_slice_merge.sv:427: '!owner[x]' inverted ...
+            note: survivor 28 (all): rtl/avc_slice_lookup.sv:98: the value after 'if (|l0_valid) begin' stuck at 0 ...
+    SIGNOFF FAIL avc_slice (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The slice's own bench is the top-level bench, which tests the slice where it
+stands, because the specification takes the activity for power from that
+bench's sustained workload, and the sign-off command gives a hardened block
+the power of its design bench. The slice testbench therefore stays an extra
+bench, which a release leaves out. It could not take the design bench's
+place either: in a trial configuration under the build folder (not
+committed) that named it as the design bench, ``--only
+design,bench,coverage,mutants`` measured 88.6% of branches and 14 of 30
+mutants caught, since it injects no errors and drives no reset in
+mid-traffic. The slice's release verdict stays FAIL, one mutant short of the
+bar.
+
+The sign-off DRC draws its windows at random, a fifth of the die or 36,
+whichever is more. Runs of ``--only drc`` with other seeds drew other
+windows of the same GDS files:
+
+
+::
+
+    level  seed  windows     result  markers in the stock rules, not judged
+    slice  2     36 of 169   PASS    17,926
+    slice  3     36 of 169   PASS    18,741
+    slice  4     36 of 169   PASS    19,732
+    slice  5     36 of 169   PASS    19,969
+    top    2     370 of 1,848 PASS    523,497
+
+Together with the whole runs' own draws these are samples, not a check of
+every window: a window drawn by no run stays unchecked.
+
+``make handoff handoff-selftest`` ran in a clone of commit 51d3244 with the
+files of commit 82edb92 added and the build folders of S15 and T19 copied
+in, so that no stage ran again. It wrote the top's abstract, the SPEF of
+both levels and the top's timing views in under two minutes, and the check
+passed at both levels:
+
+::
+
+    hand-off check of avc_top in build/handoff/avc_top
+    PASS  netlist: 1554 port bits (846 in, 708 out)
+    PASS  lef: outline 326.160 x 557.820 um, 1554 signal pins, supplies ['VDD', 'VSS']
+    PASS  lib ss: library avc_top_ss, 1554 pins, supplies ['VDD', 'VSS']
+    PASS  lib tt: library avc_top_tt, 1554 pins, supplies ['VDD', 'VSS']
+    PASS  lib ff: library avc_top_ff, 1554 pins, supplies ['VDD', 'VSS']
+    PASS  spef: design avc_top, 1554 ports, 28228 nets
+    PASS  gds: top cell avc_top spans 0.000,0.000 to 326.160,557.820; 8 x avc_slice
+    PASS  sdc func: clocks on ['apb_pclk', 'clk']
+    PASS  sdc shift: clocks on ['apb_pclk', 'clk']
+    handoff avc_top: PASS
+    hand-off check of avc_slice in build/handoff/avc_slice
+    PASS  netlist: 312 port bits (228 in, 84 out)
+    PASS  lef: outline 127.872 x 128.520 um, 312 signal pins, supplies ['VDD', 'VSS']
+    PASS  spef: design avc_slice, 312 ports, 28407 nets
+    PASS  gds: top cell avc_slice spans 0.000,0.000 to 127.872,128.520; no merged block asked for
+    handoff avc_slice: PASS
+    handoff-selftest: lef_pin fails as it should:   miss: LEF signal pins: 1 port bits missing (fill_error), ...
+    handoff-selftest: lib_cell fails as it should:   miss: .../lib_cell/avc_slice_tt.lib: no cell avc_slice
+    handoff-selftest: spef_design fails as it should:   miss: SPEF: design avc_other, not avc_slice
+    handoff-selftest: gds_cell fails as it should:   miss: .../gds_cell/avc_slice.gds: no cell avc_slice
+    handoff-selftest: sdc_clock fails as it should:   miss: SDC shift: no create_clock on clk
+    handoff-selftest: netlist_missing fails as it should:   miss: .../netlist_missing/avc_slice.v: missing
+    handoff-selftest: PASS
+
+The check holds the views to one another, not to the layout's timing: the
+Liberty figures were not compared with the sign-off's slack, and the top's
+views were not read by any level above. The hand-off part of ``make
+signoff`` has not yet run inside one whole ``make signoff``.

@@ -40,8 +40,10 @@ dates, and ran both whole sign-off runs and the project's own checks on them (ru
 slice (26 checks pass, the rest not applicable) and at the top (29 checks pass, the level check among
 them), with nothing pending. The slice reaches its mutant bar only with its own testbench
 (tb/avc_slice_tb.sv), which the sign-off command counts as an extra bench and leaves out at a
-release; with the top-level bench alone the slice's draw stands at 25 of 30, so a release run would
-fail there. The survivors of both draws, and why no test reaches them, are in runs/signoff_runs.rst.
+release. At `--release` the top says SIGNOFF PASS (30 checks), and the slice fails at the mutant bar
+alone: the top-level bench, which is the slice's own because the specification takes the power
+activity from its workload, catches 25 of the slice's 30 mutants (83.3%, 85% needed). The survivors
+of both draws, why no test reaches them, and the release runs are in runs/signoff_runs.rst.
 
 ## Using the repository
 
