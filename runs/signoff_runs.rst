@@ -379,12 +379,13 @@ windows of the same GDS files:
 
 ::
 
-    level  seed  windows     result  markers in the stock rules, not judged
-    slice  2     36 of 169   PASS    17,926
-    slice  3     36 of 169   PASS    18,741
-    slice  4     36 of 169   PASS    19,732
-    slice  5     36 of 169   PASS    19,969
-    top    2     370 of 1,848 PASS    523,497
+    level  seed  windows        result  markers in the stock rules, not judged
+    slice  2     36 of 169      PASS    17,926
+    slice  3     36 of 169      PASS    18,741
+    slice  4     36 of 169      PASS    19,732
+    slice  5     36 of 169      PASS    19,969
+    top    2     370 of 1,848   PASS    523,497
+    top    3     370 of 1,848   PASS    523,329
 
 Together with the whole runs' own draws these are samples, not a check of
 every window: a window drawn by no run stays unchecked.
