@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze, from 53% slice utilization
+[[goal]]
+figure = "die_area_um2"
+max = 16435                     # 127.872 x 128.520 um

@@ -97,3 +97,8 @@ max = 12
 [[goal]]
 figure = "bench_shootdown_cycles"     # FIGURE shootdown_cycles, full range, no misses outstanding
 max = 600
+
+# outline at RTL freeze: four mirrored pairs of slice outlines, spine and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 181939                    # 326.160 x 557.820 um, 1.71 tall to 1 wide
