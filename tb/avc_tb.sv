@@ -1458,7 +1458,90 @@ module avc_tb;
       violation("no later fetch after the uncorrectable fill");
     memory.latency_min = 2;
     memory.latency_max = 12;
+
+    // Sweep the late request around the fill, because it parks only when it looks up in the
+    // cycle after the fill reaches the slice (offset 0 here)
+    for (int offset = -3; offset <= 3; offset++) begin
+      $display("merge: entry reuse behind a parked answer in slice 0, late request at offset %0d", offset);
+      reuse_behind_parked_answer(offset);
+    end
     check_counters();
+  endtask
+
+  // An owner must stay while a request parked on it waits for its answer. In slice 0 the late
+  // chunk's owner takes entry 8 and a request that parks on it after its fill takes entry 3.
+  // That answer waits for a response credit of channel 1 while a miss of another chunk takes
+  // the next free entry and is filled. The other chunk holds the inverse bitmap, so an answer
+  // read from a reused entry shows in its status.
+  task automatic reuse_behind_parked_answer(int offset);
+    logic [22:0] owners[$];
+    logic [22:0] held;
+    logic [22:0] late;
+    logic [22:0] warm;
+    logic [22:0] follower;
+    int set;
+    int release_at;
+    int send_at;
+
+    for (int i = 0; i < 8; i++)
+      owners.push_back(key_in_slice(0, 1));
+    late = key_in_slice(0, 1);
+    held = key_in_slice(0, 1);
+    do
+      set = random.below(256);
+    while (set_occupancy.exists(set));
+    warm = key_in_set(0, set);
+    follower = key_in_set(0, set);
+    change_chunk(follower, ~chunk_now(late));
+    ask(1, single_check(warm, 1'b0));
+
+    // Fill entries 0 to 8, then return every fill but the late chunk's
+    memory.latency_min = 0;
+    memory.latency_max = 0;
+    memory.hold = 1'b1;
+    foreach (owners[i])
+      queue_request(0, single_check(owners[i], 1'b0));
+    queue_request(0, single_check(late, 1'b0));
+    wait_fetches(9, 500);
+    memory.release_budget = 8;
+    memory.hold = 1'b0;
+    while (memory.pending.size() > 1)
+      @(negedge clk);
+    cycles(80);
+
+    // Park seven requests on the held chunk and one on the late chunk, in entry 3
+    for (int i = 0; i < 8; i++)
+      queue_request(0, single_check(i == 3 ? late : held, i % 2 == 1));
+    cycles(60);
+
+    // Leave slice 0 one credit on channel 1: one answer in the egress register, seven buffered
+    rsp_hold_low[1] = 1'b1;
+    for (int i = 0; i < 8; i++)
+      queue_request(1, single_check(warm, i % 2 == 1));
+    cycles(60);
+
+    // Return the late chunk's fill, then send its second request with a hit behind it on
+    // channel 1 and the follower three cycles later on channel 0
+    release_at = offset < 0 ? -offset : 0;
+    send_at = release_at + offset;
+    for (int t = 0; t <= send_at + 3; t++) begin
+      if (t == release_at)
+        memory.release_budget = 1;
+      if (t == send_at) begin
+        queue_request(1, single_check(late, 1'b1));
+        queue_request(1, single_check(warm, 1'b0));
+      end
+      if (t == send_at + 3)
+        queue_request(0, single_check(follower, 1'b0));
+      cycles(1);
+    end
+    cycles(60);
+    memory.release_budget = -1;
+    cycles(60);
+    rsp_hold_low[1] = 1'b0;
+    wait_drained(3000);
+    memory.latency_min = 2;
+    memory.latency_max = 12;
   endtask
 
   // Error injection through ERR_INJECT and corrupted fetch returns
