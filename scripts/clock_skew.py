@@ -2,6 +2,7 @@
 """Clock skew across both levels"""
 
 import argparse
+import os
 
 from timing_common import Unreadable, Verdict, judge_loading, read_session, run, time_ps
 
@@ -31,10 +32,12 @@ def judge_session(verdict, path):
     if len(by_key["latency"]) != counted - without:
         raise Unreadable(f"{path}: {len(by_key['latency'])} latencies for {counted - without} registers")
     skews = {}
+    table = {"clocks": [], "levels": [], "pins": [], "read": by_key["read"]}
     for clock, entries in sorted(latencies.items()):
         entries.sort()
         (low, _, low_pin), (high, _, high_pin) = entries[0], entries[-1]
         skews[clock] = high - low
+        table["clocks"].append((clock, high - low, len(entries), low, low_pin, high, high_pin))
         verdict.judge(high - low <= SKEW_LIMIT_PS,
                       f"{clock}: skew {high - low:.1f} ps over {len(entries)} registers (limit {SKEW_LIMIT_PS:.0f}), "
                       f"{low:.1f} at {low_pin} to {high:.1f} at {high_pin}")
@@ -45,6 +48,8 @@ def judge_session(verdict, path):
             values = levels[level]
             verdict.line(f"        {level:9} {len(values):6d} registers, latency {min(values):8.1f} to "
                          f"{max(values):8.1f}, mean {sum(values) / len(values):8.1f}")
+            table["levels"].append((clock, level, len(values), min(values), max(values),
+                                    sum(values) / len(values)))
 
     # Insertion delay at each slice clock pin, and inside the copy from there
     core = {}
@@ -59,7 +64,40 @@ def judge_session(verdict, path):
         at_pin = (early + late) / 2
         inside = sum(core[copy]) / len(core[copy]) - at_pin
         verdict.line(f"  {copy:9} {at_pin:8.1f} {inside:8.1f}   ({loads} cells on the pin's net)")
-    return mode, corner, skews
+        table["pins"].append((copy, at_pin, inside))
+    return mode, corner, skews, table
+
+
+def write_table(path, tables, data, sessions):
+    """The skew of each clock across both levels, the latency by level and at each slice clock pin"""
+    lines = [
+        "Clock skew across avc_top and its eight slice copies",
+        "",
+        f"Written by scripts/clock_skew.py from the flat sessions {', '.join(sessions)} on {data}.",
+        "Each register's latency is taken midway between its early and late clock arrival, with",
+        "propagated clocks, in ps. Skew is the spread of that latency over every register of a",
+        f"clock on both levels, against the limit of {SKEW_LIMIT_PS:.0f} ps.",
+        "",
+        "Skew by clock",
+        f"{'mode':5} {'corner':6} {'clock':9} {'skew':>7} {'limit':>6} {'registers':>9}  earliest and latest register",
+    ]
+    for (mode, corner), table in tables.items():
+        for clock, skew, count, low, low_pin, high, high_pin in table["clocks"]:
+            lines.append(f"{mode:5} {corner:6} {clock:9} {skew:7.1f} {SKEW_LIMIT_PS:6.0f} {count:9d}  "
+                         f"{low:.1f} at {low_pin}, {high:.1f} at {high_pin}")
+    lines += ["", "Latency by level",
+              f"{'mode':5} {'corner':6} {'clock':9} {'level':9} {'registers':>9} {'least':>8} {'most':>8} {'mean':>8}"]
+    for (mode, corner), table in tables.items():
+        for clock, level, count, least, most, mean in table["levels"]:
+            lines.append(f"{mode:5} {corner:6} {clock:9} {level:9} {count:9d} {least:8.1f} {most:8.1f} {mean:8.1f}")
+    lines += ["", "clk latency at each slice clock pin, and from there to the copy's mean register",
+              f"{'mode':5} {'corner':6} {'copy':9} {'at pin':>8} {'inside':>8}"]
+    for (mode, corner), table in tables.items():
+        for copy, at_pin, inside in table["pins"]:
+            lines.append(f"{mode:5} {corner:6} {copy:9} {at_pin:8.1f} {inside:8.1f}")
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as channel:
+        channel.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -68,21 +106,27 @@ def main():
     parser.add_argument("--expect", default="func:SS,func:FF")
     parser.add_argument("--data", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--table", help="write the skew of each clock and the latency by level to TABLE")
     args = parser.parse_args()
     verdict = Verdict("clock_skew", args.report)
 
     def body():
         verdict.line(f"Clock skew of avc_top with its eight slice copies, flat, on {args.data}")
         found = {}
+        tables = {}
         for path in args.session:
-            mode, corner, skews = judge_session(verdict, path)
+            mode, corner, skews, table = judge_session(verdict, path)
             found[f"{mode}:{corner}"] = skews
+            tables[(mode, corner)] = table
         missing = [session for session in args.expect.split(",") if session not in found]
         if missing:
             raise Unreadable(f"no session of {', '.join(missing)}")
         verdict.line()
         for session, skews in found.items():
             verdict.line(f"{session:8} " + ", ".join(f"{clock} {skew:.1f} ps" for clock, skew in sorted(skews.items())))
+        if args.table:
+            write_table(args.table, tables, args.data, args.session)
+            print(f"clock_skew: table in {args.table}")
 
     run(verdict, body)
 

@@ -30,6 +30,7 @@ foreach copy $copies {
             error "$copy has no $direction pins apart from clocks"
         }
         lappend boundary {*}$pins
+        dict set crossing_pins $copy $direction $pins
         foreach {check side} {setup max hold min} {
             emit crossing $check $copy $direction {*}[path_fields [worst_path -path_delay $side -through $pins]]
         }
@@ -160,5 +161,75 @@ if {[llength $first_stage]} {
         }
     }
 }
+
+# Gather the classes of path for the hand-off report: class, copy and selection
+set classes {}
+foreach copy $copies {
+    set cells [get_cells $copy/*]
+    lappend classes inside_slice $copy [list -from $cells -to $cells]
+}
+foreach {name direction} {slice_to_spine output spine_to_slice input} {
+    foreach copy $copies {
+        lappend classes $name $copy [list -through [dict get $crossing_pins $copy $direction]]
+    }
+}
+set spine_cells {}
+foreach cell [get_cells *] {
+    if {![get_property $cell is_hierarchical]} {
+        lappend spine_cells $cell
+    }
+}
+lappend classes spine - [list -from $spine_cells -to $spine_cells]
+set port_inputs {}
+foreach port [all_inputs] {
+    if {![string match pass_in* [get_full_name $port]] && ![llength [get_property $port clocks]]} {
+        lappend port_inputs $port
+    }
+}
+set port_outputs {}
+foreach port [all_outputs] {
+    if {![string match pass_out* [get_full_name $port]]} {
+        lappend port_outputs $port
+    }
+}
+lappend classes top_inputs - [list -from $port_inputs] top_outputs - [list -to $port_outputs]
+if {[llength $first_stage]} {
+    foreach {segment selection} $segments {
+        lappend classes pass_$segment - $selection
+    }
+}
+
+# Time each class and copy, and keep the selection of the worst for the full report
+set worst {}
+foreach {name copy selection} $classes {
+    foreach {check side} {setup max hold min} {
+        set end [worst_path -path_delay $side {*}$selection]
+        emit path_class $check $name $copy {*}[path_fields $end]
+        if {$end eq ""} {
+            continue
+        }
+        set slack [get_property $end slack]
+        if {![dict exists $worst $name $check] || $slack < [lindex [dict get $worst $name $check] 0]} {
+            dict set worst $name $check [list $slack $selection]
+        }
+    }
+}
+
+# Write the worst path of each class in full, the least slack first where several
+# path groups meet the class
+set class_file [file rootname $raw_file].classes
+set channel [open $class_file w]
+close $channel
+dict for {name checks} $worst {
+    dict for {check entry} $checks {
+        set channel [open $class_file a]
+        puts $channel "==== $name, $check"
+        close $channel
+        report_checks {*}[lindex $entry 1] -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack -format full_clock_expanded \
+            -digits 1 >> $class_file
+    }
+}
+emit class_paths $class_file
 
 close_raw_report

@@ -3,7 +3,9 @@
 
 import argparse
 import ast
+import csv
 import operator
+import os
 import re
 
 from timing_common import COPIES, Unreadable, Verdict, judge_loading, read_session, run, time_ps
@@ -117,6 +119,56 @@ def read_references(path, by_key):
     return references
 
 
+def write_table(stem, rows, copies, orientations, period, uncertainty, data, sessions):
+    """The port budget table as CSV and as text, one row per slice port"""
+    os.makedirs(os.path.dirname(os.path.abspath(stem)), exist_ok=True)
+    header = ["port", "direction", "interface", "outside_max_ps", "outside_min_ps", "inside_ps"] + \
+        [f"setup_{copy}" for copy in copies] + [f"hold_{copy}" for copy in copies]
+    with open(stem + ".csv", "w", newline="") as channel:
+        writer = csv.writer(channel, lineterminator="\n")
+        writer.writerow(header)
+        writer.writerows(rows)
+
+    width = max(len(row[0]) for row in rows)
+    lines = [
+        "Slice port budgets of avc_slice in its eight placements",
+        "",
+        f"Written by scripts/slice_budgets.py from the flat sessions {', '.join(sessions)} on {data}.",
+        f"Budgets are those of the func constraints, clk period {period:.0f} ps, uncertainty "
+        f"{uncertainty['setup']:.0f} ps setup and {uncertainty['hold']:.0f} ps hold.",
+        "Outside is the input or output delay that the top may take, counted from the slice's",
+        "reference register, and inside is what the period leaves the slice after it and the",
+        "setup uncertainty. Each slack is the margin by which the top meets the outside budget",
+        "of a port in one placement, setup at SS and hold at FF, in ps. A constant port is held",
+        "by the top (tie cell or case analysis) and has no path.",
+        "",
+        f"{'':{width}} {'':3} {'outside':>13} {'inside':>7}  {'setup at SS':^{8 * 9}}  {'hold at FF':^{8 * 9}}",
+        f"{'port':{width}} {'dir':3} {'max':>6} {'min':>6} {'':>7}  "
+        + "".join(f"{copy[2:]:>9}" for copy in copies) + "  " + "".join(f"{copy[2:]:>9}" for copy in copies),
+        f"{'':{width}} {'':3} {'':>6} {'':>6} {'':>7}  "
+        + "".join(f"{orientations[copy]:>9}" for copy in copies) + "  "
+        + "".join(f"{orientations[copy]:>9}" for copy in copies),
+    ]
+    interface = None
+    for row in rows:
+        if row[2] != interface:
+            interface = row[2]
+            lines.append("")
+            lines.append(interface)
+        direction = "in" if row[1] == "input" else "out"
+        lines.append(f"{row[0]:{width}} {direction:3} {row[3]:>6} {row[4]:>6} {row[5]:>7}  "
+                     + "".join(f"{cell:>9}" for cell in row[6:6 + len(copies)]) + "  "
+                     + "".join(f"{cell:>9}" for cell in row[6 + len(copies):]))
+    with open(stem + ".txt", "w") as channel:
+        channel.write("\n".join(line.rstrip() for line in lines) + "\n")
+
+
+def port_order(port):
+    """Sort key of a port bit: name, then bit index"""
+    match = re.fullmatch(r"(.*)\[(\d+)\]", port)
+    return (match.group(1), int(match.group(2))) if match else (port, -1)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold the slice port budgets to the flat timing of every copy")
     parser.add_argument("--setup-session", required=True, help="raw report at the slow corner")
@@ -126,6 +178,7 @@ def main():
     parser.add_argument("--top-def", required=True, help="for the orientation of each copy")
     parser.add_argument("--data", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--table", help="write the budget and slack of every port to TABLE.csv and TABLE.txt")
     args = parser.parse_args()
     verdict = Verdict("slice_budgets", args.report)
 
@@ -145,6 +198,8 @@ def main():
 
         margins = {}
         untimed = {}
+        port_margins = {}
+        directions = {}
         for check, path in (("setup", args.setup_session), ("hold", args.hold_session)):
             by_key = read_session(path, FIELDS, ["clock", "reference", "pin"])
             mode, corner = judge_loading(verdict, by_key, path)
@@ -156,6 +211,7 @@ def main():
             verdict.line("  reference registers (late latency, ps): " + ", ".join(
                 f"{copy} {references[copy][2]:.1f}" for copy in COPIES))
             for copy, port, direction, late_text, early_text, inside, source in by_key["pin"]:
+                directions[port] = direction
                 if port in clock_ports:
                     continue
                 interface, budget = budget_of(port, direction, budgets)
@@ -168,6 +224,7 @@ def main():
                                 or direction == "input" and inside == "0")
                     untimed.setdefault((constant, source if constant else f"{copy}/{port}"), []).append(
                         f"{copy}/{port}")
+                    port_margins[(check, port, copy)] = "constant" if constant else "untimed"
                     continue
                 if check == "setup" and direction == "input":
                     margin = late + budget["max"] - late_time
@@ -178,6 +235,7 @@ def main():
                 else:
                     margin = late + uncertainty["hold"] - budget["min"] - early_time
                 margins.setdefault((check, interface, copy), []).append((margin, port))
+                port_margins[(check, port, copy)] = f"{margin:.1f}"
 
         # Untimed pins are accepted only where the top holds them constant
         for (constant, source), pins in sorted(untimed.items()):
@@ -204,6 +262,28 @@ def main():
                 worst = min((min(margins[(check, interface, copy)]), copy) for copy in COPIES)
                 (margin, port), copy = worst
                 verdict.judge(margin >= 0, f"{check}, {interface}: worst {margin:.1f} ps at {copy}/{port}")
+
+        # Write the table of every port, a clock port without budgets
+        if args.table:
+            rows = []
+            for port in clock_ports:
+                rows.append([port, "input", "Clock", "-", "-", "-"] + ["clock"] * (2 * len(COPIES)))
+            for port in sorted(set(directions) - set(clock_ports), key=port_order):
+                direction = directions[port]
+                interface, budget = budget_of(port, direction, budgets)
+                cells = []
+                for check in ("setup", "hold"):
+                    for copy in COPIES:
+                        if (check, port, copy) not in port_margins:
+                            raise Unreadable(f"no {check} figure for {copy}/{port}")
+                        cells.append(port_margins[(check, port, copy)])
+                rows.append([port, direction, interface, f"{budget['max']:.1f}", f"{budget['min']:.1f}",
+                             f"{period - budget['max'] - uncertainty['setup']:.1f}"] + cells)
+            order = [b[0] for b in budgets] + ["Clock"]
+            rows.sort(key=lambda row: (order.index(row[2]), port_order(row[0])))
+            write_table(args.table, rows, COPIES, orientations, period, uncertainty, args.data,
+                        [args.setup_session, args.hold_session])
+            print(f"slice_budgets: table of {len(rows)} ports in {args.table}.csv and {args.table}.txt")
 
     run(verdict, body)
 
