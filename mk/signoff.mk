@@ -4,8 +4,10 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS ?= 8
 
-# Each whole run renews its level's figures in runs/signoff.csv, which is then committed
-SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
+# Both levels at the release bars, where an open item fails. Each whole run
+# renews its level's figures in runs/signoff.csv, which is then committed.
+SIGNOFF_BARS ?= --release
+SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
 
 # Each part runs even when an earlier one fails; the summary lists them all
 SIGNOFF_PARTS := \
@@ -21,7 +23,7 @@ SIGNOFF_PARTS := \
 	"top scan shift|$(MAKE) scan-shift-top DFT_SLICE_SCAN=$(BUILD)/avc_slice/final/avc_slice.v DFT_TOP_SCAN=$(BUILD)/avc_top/final/avc_top.v" \
 	"reset, RTL|$(MAKE) reset-x-rtl" \
 	"reset, netlist|$(MAKE) reset-x-netlist" \
-	"hand-off views|$(MAKE) handoff handoff-selftest"
+	"hand-off views|$(MAKE) handoff handoff-selftest handoff-sdc-check handoff-sdc-selftest"
 
 .PHONY: signoff
 signoff:
