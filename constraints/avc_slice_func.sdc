@@ -32,8 +32,9 @@ set_load 5 [all_outputs]
 set spine_budget 500
 
 # The fill and shootdown buses fan out from one spine register to all eight
-# slices, and reach the far pairs 531 and 534 ps after the mean clock arrival
-# on the routed top. They keep 545 ps outside, and the slice 337 ps.
+# slices. They reached the far pairs 531 and 534 ps after the mean clock arrival
+# on the routed top of run T15, and 515 and 494 ps on that of run T19. They
+# keep 545 ps outside, and the slice 337 ps.
 set broadcast_budget 545
 
 # The top's own scan ports take 30% of the period, and the spine wire to the

@@ -753,12 +753,14 @@ slice keeps the other 909 - 500 - 27 = 382 ps for its port buffer, the wire
 to its register and that register's own setup or clock-to-output.
 
 Two kinds of port need more outside. The fill and shootdown buses fan out
-from one spine register to all eight slices, and on the routed top they
-reach the far pairs 531 and 534 ps after the mean clock arrival, so they
-keep 545 ps outside. The fill compare inside the slice fits in the 337 ps
-that are left. In ``func`` the scan chain ports carry the top's own scan
-port budget of 30% of the period plus up to 335 ps of spine wire, so they
-keep 70% outside.
+from one spine register to all eight slices. On the routed top of run T15,
+from which the budget was set, they reached the far pairs 531 and 534 ps
+after the mean clock arrival, so they keep 545 ps outside. On the signed-off
+top of run T19 the latest arrivals are 514.5 ps (fill) and 493.6 ps
+(shootdown), as the record of the smallest timing margins gives. The fill
+compare inside the slice fits in the 337 ps that are left. In ``func`` the
+scan chain ports carry the top's own scan port budget of 30% of the period
+plus up to 335 ps of spine wire, so they keep 70% outside.
 The scan enable and ``test_mode`` fan out to every flop and keep 30%.
 Every budget has a minimum of 0 ns, and the budgets must hold in all eight
 placements, which ``make slice-budgets`` measures.
