@@ -4,10 +4,11 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS ?= 8
 
-# Both levels at the release bars, where an open item fails. Each whole run
-# renews its level's figures in runs/signoff.csv, which is then committed.
+# Both levels at the release bars, where an open item fails. A release run
+# holds its figures to runs/signoff.csv and may not write them, so the figures
+# are renewed with SIGNOFF_BARS=--record, in a run without the release bars.
 SIGNOFF_BARS ?= --release
-SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
+SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
 
 # Each part runs even when an earlier one fails; the summary lists them all
 SIGNOFF_PARTS := \
