@@ -448,7 +448,10 @@ The synchronizer output falls at once and rises two edges after the release.
 Two register stages then carry the reset to the spine and to each slice,
 which leave reset together three edges after the synchronizer output
 rises, so even the shortest pulse holds them in reset for at least two
-edges. The same rule holds for ``apb_presetn`` with ``apb_pclk``.
+edges. The APB domain has the same synchronizer on ``apb_presetn`` with
+``apb_pclk``, followed by one register stage, because the APB registers
+stand beside it. They leave reset one edge after the synchronizer output
+rises.
 
 A reset of one domain alone has these effects:
 
