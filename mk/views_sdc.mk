@@ -6,14 +6,14 @@ HANDOFF_SDC_CHECK_CORNERS := SS FF
 HANDOFF_SDC_TOLERANCE := 1.0
 
 # The slice's shift mode differs by up to 1.07 ps: no register's early and late
-# arrival lies within 1 ps of the helper's pick at SS, TT and FF alike
+# arrival lies within 1 ps of the mean-arrival pick at SS, TT and FF alike
 HANDOFF_SDC_LISTED_avc_slice := --listed shift 1.2 \"no one register matches the mean-arrival pick within 1 ps at every corner\"
 HANDOFF_SDC_JOBS := 4
 
 # The copy's reference pin is taken from the project's own sessions at every
-# corner, so that it stands for the helper's pick at each. The sessions run
+# corner, so that it stands for the mean-arrival pick at each. The sessions run
 # in openroad at one thread each, one corner a session, as sign-off's do:
-# the mean-arrival helper takes another branch under the router.
+# the mean-arrival procedure takes another branch under the router.
 HANDOFF_SDC_PICK_CORNERS := SS TT FF
 HANDOFF_SDC_TIMER ?= openroad
 HANDOFF_SDC_TCL ?= tclsh

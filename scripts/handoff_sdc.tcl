@@ -2,10 +2,10 @@
 
 set source_sdc [file normalize $::env(HANDOFF_SDC_SOURCE)]
 set out_sdc [file normalize $::env(HANDOFF_SDC_OUT)]
-set helper /opt/signoff/sdc.tcl
+set arrival_procs /opt/signoff/sdc.tcl
 puts "handoff-sdc: [file tail $source_sdc]"
 
-# Read the project's sessions, one a corner: the register that the helper
+# Read the project's sessions, one a corner: the register that the sign-off's procedure
 # took as each clock's reference, and the early and late clock arrival at
 # every register
 set corners {}
@@ -42,7 +42,7 @@ foreach raw $::env(HANDOFF_PROJECT_RAWS) {
 }
 
 # Take for each clock the register whose early and late arrival lie nearest
-# to those of the helper's register at every corner. Setup counts from the
+# to those of the sign-off's register at every corner. Setup counts from the
 # late arrival at the reference pin, and hold from the early one, so a pin
 # that matches only the mean of the two can be a picosecond off.
 proc offset {times by_corner corners} {
@@ -77,13 +77,13 @@ dict for {clock by_corner} $picked {
     set pins [dict get $arrivals $clock]
     lassign [nearest $pins $by_corner $corners] pin worst
     if {$pin eq "" || $worst == Inf || [regexp {[\{\}\\]} $pin]} {
-        error "no register of $clock can stand for the helper's reference pins"
+        error "no register of $clock can stand for the sign-off's reference pins"
     }
     dict set references $clock "\[get_pins {$pin}\]"
     foreach corner $corners {
         lassign [dict get $pins $pin $corner] early late
         lassign [dict get $by_corner $corner] target target_early target_late
-        set note [format "%s %s: %s %.2f/%.2f ps against the helper's %s %.2f/%.2f ps" $clock $corner \
+        set note [format "%s %s: %s %.2f/%.2f ps against the sign-off's %s %.2f/%.2f ps" $clock $corner \
             $pin $early $late $target $target_early $target_late]
         puts "handoff-sdc: $note"
         lappend notes $note
@@ -147,7 +147,7 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
 $resolver eval {rename source real_source}
 $resolver eval [list proc source {file} [format {
     if {$file ne "%s"} { error "the constraints source $file, which is not resolved" }
-}  $helper]]
+}  $arrival_procs]]
 $resolver eval {
     proc unknown {command args} {
         error "$command is neither an SDC command that the hand-off copy keeps nor Tcl"
