@@ -12,3 +12,4 @@ device, in ASAP7 at 1.1 GHz.
    integration
    design_review
    model_check
+   release_notes

@@ -461,7 +461,8 @@ chain crosses between the two clocks.
      - Inverted
 
 The lengths were measured by the scan shift simulation (``make
-scan-shift-top``) on the placed netlists of S15 and T19. It shifts a random
+scan-shift-top``) on the routed netlists of S15 and T19, in the release run
+of release 1.0. It shifts a random
 stream through every chain and found each stream at ``scan_out`` after
 exactly the chain's length in cycles, 51,446 scan flops in all. Chains 8
 and 9 have an odd number of inverting links, so their ``scan_out`` gives the
@@ -628,7 +629,8 @@ of every class in both modes with the pass-through at two cycles, the skew
 is within 100 ps, and every file is in the MANIFEST with its size and hash.
 ``make handoff-selftest`` damages one file at a time in copies of both
 folders (20 cases) and passes only when the check fails on each, with the
-miss that the damage was made for.
+miss that the damage was made for. In the release run of release 1.0 both
+folders passed, and the self-test saw the check fail on all 20 copies.
 
 ``make handoff-sdc-check`` times the hand-off netlist and SPEF of each level
 in fresh sessions at SS and FF, one corner a session, once with the

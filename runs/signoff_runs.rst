@@ -427,3 +427,211 @@ The check holds the views to one another, not to the layout's timing: the
 Liberty figures were not compared with the sign-off's slack, and the top's
 views were not read by any level above. The hand-off part of ``make
 signoff`` has not yet run inside one whole ``make signoff``.
+
+The slice's mutant bar at a release
+-----------------------------------
+
+At ``--release`` the sign-off command counts only each level's design bench,
+and the slice's is the top-level bench at ``dut.u_slice0``. It caught 25 of
+the slice's 30 drawn mutants, one short of the 85% bar. Mutant 26 inverts
+``!owner[x]`` in the merge buffer's child logic, so an owner can be freed
+while a request parked on it still waits for its answer. The ``merge`` run
+now ends with a directed phase in slice 0 that reaches that condition
+through the top's ports. With fills held, nine misses take entries 0 to 8,
+the last on a "late" chunk, and eight fills return. A held chunk's
+requests, with one request on the late chunk among them, take entries 0 to
+7. Channel 1 is then left with one response credit, the late chunk's fill
+returns, a second request on it is sent on channel 1, and three cycles later
+a miss of another chunk of a warm set, whose table holds the inverse
+bitmap, is sent on channel 0. The request is accepted with no shootdown
+pending, so the specification fixes its one correct status, and the
+scoreboard compares it with the table. The phase sweeps the second request
+from three cycles before to three after the fill, since it parks only at
+one offset. With mutant 26 the waiting request is answered from the reused
+entry, and the run fails:
+
+::
+
+    channel 1 tag 00578 key 59cf0c ... status 0, allowed set 0010
+
+The twelve runs take 13.8 s in the simulator together (``merge`` 1.38 s),
+and the ``workload`` run, which gives the power activity, is unchanged.
+
+A whole slice run at the release bars in the working checkout, with the
+lock compared and this bench, passed in 32 minutes on five jobs:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1877 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS avc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's ``--only design,bench,coverage,mutants`` on the same bench kept its
+28 of 30 (control 20 of 20) with the same survivors, 100% of lines and
+99.31% of branches.
+
+.. csv-table:: Slice mutants at the release bars
+   :header-rows: 1
+
+   "bench", "caught of 30", "control of 20", "branches"
+   "top-level bench before", "25 (83.3%)", "19", "99.21%"
+   "top-level bench with the new phase", "26 (86.7%)", "19", "99.21%"
+
+The survivors left, and why no test of the ports reaches them:
+
+* 15 forces the install order of two fills waiting together. The
+  specification leaves that order open, so the victims that later installs
+  choose are no fixed outcome at the ports. A probe in a scratch copy of the
+  bench (two fills into one full set during an empty-range shootdown walk,
+  then three more installs, then both chunks asked again) passes on the
+  design and catches the mutant, but it checks an order that the
+  specification does not state. It stays out of the bench.
+* 23 is equivalent: the extra drop flag it sets is never read before the
+  entry is written again. Its equivalence proof times out.
+* 24 lets the sequencer look idle in its write cycle. A shootdown walk can
+  then start one cycle earlier, and an owner whose install was cancelled is
+  freed one cycle earlier, so ``shootdown_done`` comes one cycle sooner and
+  still within the 600-cycle bound. No outcome that the specification fixes
+  changes.
+* 28 changes which merge entry owns the fetch when channel 1's request is
+  the older of a same-set pair. Entry numbers show only at the slice's
+  ``miss_entry``, and what follows at the top is the order of answers, which
+  the interface specification leaves free.
+
+Release 1.0
+-----------
+
+``make signoff`` now runs both levels at the release bars and the hand-off
+with its checks inside the one whole run. A release run compares its
+figures with runs/signoff.csv and may not write them, so the whole runs no
+longer take ``--record``; the first attempt stopped at that refusal:
+
+::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+A second attempt ran in a clone outside the project's working folder, where
+the sign-off command found no locked limits to compare (``N/A lock``). It
+was stopped after the slice's run, which passed, and the release run was
+made again in a clone beside the working checkout.
+
+The release run is one ``make signoff`` in a clean clone of commit 6f7ba2b
+(release 1.0) with an empty build folder, on eight sign-off jobs and four
+layout threads. Every part passed in 2 hours 10 minutes:
+
+::
+
+    slice layout       PASS     217 s
+    slice sign-off     PASS    1691 s
+    top layout         PASS     231 s
+    top sign-off       PASS    4348 s
+    flat timing        PASS     126 s
+    slice budgets      PASS      71 s
+    clock skew         PASS      71 s
+    design targets     PASS      16 s
+    slice scan shift   PASS       5 s
+    top scan shift     PASS      42 s
+    reset, RTL         PASS       1 s
+    reset, netlist     PASS       4 s
+    hand-off views     PASS     961 s
+
+Both levels say SIGNOFF PASS at ``--release``, with the lock compared, the
+outline goals met and every recorded figure within its 2%:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1593 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS avc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1959 s
+    PASS  drc          3 of 3 items passed, 4334 s
+            note: the deck ran on 370 of the die's 1848 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS avc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The routed netlists and DEFs of both levels came out byte for byte as those
+of S15 and T19, so every figure is that of the signed-off pair:
+
+.. csv-table:: Figures of the release run
+   :header-rows: 1
+
+   "figure", "avc_slice", "avc_top"
+   "setup slack at SS", "+28.5 ps", "+58.0 ps"
+   "hold slack at FF", "+9.5 ps", "+5.7 ps"
+   "die area (lock)", "16,434.1 um2 (16,435)", "181,938.6 um2 (181,939)"
+   "power, workload", "25.76 mW", "222.83 mW"
+   "IR drop", "0.371% (2.60 mV)", "1.130% (7.91 mV)"
+   "mutants, all / control", "26 of 30 / 19 of 20", "28 of 30 / 20 of 20"
+   "lines / branches", "100% / 99.21%", "100% / 99.31%"
+   "flat timing, func", "setup +21.4 ps at SS, hold +6.2 ps at FF", ""
+   "slice budgets", "closest +0.5 ps, inject_cfg at u_slice1", ""
+   "clock skew across levels", "57.2 ps at SS, 30.4 ps at FF", ""
+   "SLVT share", "1.9%", "5.5%"
+
+The hand-off part wrote both folders, held them to one another and failed
+as it should on each of the 20 damaged copies. The top's check:
+
+::
+
+    hand-off check of avc_top in build/handoff/avc_top
+    PASS  netlist: 1554 port bits (846 in, 708 out)
+    PASS  lef: outline 326.160 x 557.820 um, 1554 signal pins, supplies ['VDD', 'VSS']
+    PASS  lib ss: library avc_top_ss, 1554 pins, supplies ['VDD', 'VSS']
+    PASS  lib tt: library avc_top_tt, 1554 pins, supplies ['VDD', 'VSS']
+    PASS  lib ff: library avc_top_ff, 1554 pins, supplies ['VDD', 'VSS']
+    PASS  spef: design avc_top, 1554 ports, 28228 nets
+    PASS  gds: top cell avc_top spans 0.000,0.000 to 326.160,557.820; 8 x avc_slice
+    PASS  sdc func: clocks on ['apb_pclk', 'clk'], sources nothing
+    PASS  sdc shift: clocks on ['apb_pclk', 'clk'], sources nothing
+    PASS  budget table: 312 ports, 8 placements, worst setup 0.5 ps and hold 11.5 ps, held constant: scan_en, slice_id[0], slice_id[1], slice_id[2], test_mode
+    PASS  pin plan: 1554 pins: E M4 72, E M6 44, N M5 653, N M7 63, S M5 576, W M4 94, W M6 52
+    PASS  bump table: VDD 56 pads, VSS 56 pads
+    PASS  flat timing: 36 class rows, worst setup 21.4 ps and hold 6.2 ps, pass-through 576 bits; skew apb_pclk 4.2 at FF, clk 30.4 at FF, apb_pclk 1.4 at SS, clk 57.2 at SS
+    note  manifest: MANIFEST.txt is written after this report and lists every other file
+    handoff avc_top: PASS
+
+The resolved SDC matched the project's constraints in fresh timing sessions:
+
+::
+
+    avc_slice
+    mode   corner  check  project ps  hand-off ps  difference ps
+    func   SS      setup  21.13       21.13        0.00
+    func   SS      hold   28.43       28.43        0.00
+    func   FF      setup  152.79      152.31       0.48
+    func   FF      hold   9.87        9.87         0.00
+    shift  SS      setup  6636.59     6637.66      1.07
+    shift  SS      hold   27.23       28.21        0.99
+    shift  FF      setup  6789.08     6790.12      1.04
+    shift  FF      hold   7.79        7.07         0.72
+
+    avc_top
+    mode   corner  check  project ps  hand-off ps  difference ps
+    func   SS      setup  51.45       51.45        0.00
+    func   SS      hold   26.65       26.65        0.00
+    func   FF      setup  238.92      239.83       0.91
+    func   FF      hold   9.53        9.53         0.00
+    shift  SS      setup  3664.62     3664.62      0.00
+    shift  SS      hold   26.65       26.65        0.00
+    shift  FF      setup  3788.41     3788.41      0.00
+    shift  FF      hold   9.53        9.53         0.00
+
+    handoff-sdc-check avc_slice: PASS, 2 listed
+    handoff-sdc-check avc_top: PASS
+
+The slice's ``shift`` mode stays 1.07 ps (SS) and 1.04 ps (FF) apart,
+because no one register's early and late arrival lies within 1 ps of the
+sign-off's mean-arrival pick at SS, TT and FF alike. The check lists that mode
+with a bound of 1.2 ps against a setup slack of 6.6 ns.
+
+Not checked by this run: the DRC windows that it did not draw (36 of 169 at
+the slice and 370 of 1,848 at the top, with the seeds above for more),
+glitch power, SRAM timing beyond the typical view, and capture at speed.

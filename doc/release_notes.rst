@@ -1,0 +1,102 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Pipestone-AVC is commit 6f7ba2b. It delivers the
+access-vector cache as a signed-off hard macro in ASAP7 at 1.1 GHz: eight
+copies of the hardened slice ``avc_slice`` in four mirrored pairs around
+the spine of ``avc_top``. The RTL is the one frozen at commit 8ef8d7b, and
+the layouts are those of the routed runs S15 (slice) and T19 (top).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Content
+   * - RTL and model
+     - Both levels in rtl/, and the reference model that the testbench
+       checks against in model/
+   * - Testbenches
+     - The top-level testbench (twelve runs), the slice testbench (two
+       runs), the four-state reset bench and the scan shift simulation
+   * - Constraints
+     - The ``func`` and ``shift`` modes of both levels in constraints/
+   * - Layout flow
+     - The scripts in flow/ that rebuild the routed slice and top from the
+       RTL
+   * - Sign-off
+     - The configuration and locked limits of each level in signoff/
+   * - Hand-off
+     - ``make handoff`` writes, for both levels, GDS, LEF, Liberty at SS,
+       TT and FF, the routed netlist, SPEF, resolved SDC of both modes, the
+       pin plan, the slice port budgets, and for the top the supply pads,
+       flat timing by path class and clock skew, each folder with a
+       MANIFEST. The integration notes describe every file.
+   * - Documents
+     - The specification, the interface, the integration notes, the design
+       review and the protocol model check in doc/, and the run records in
+       runs/
+
+Build and checks
+~~~~~~~~~~~~~~~~
+
+The release was built by one ``make signoff`` in a clean clone of commit
+6f7ba2b with an empty build folder, in 2 hours 10 minutes. It rebuilt both levels
+from the RTL to GDS, ran the sign-off command at the release bars on each
+level with the locked limits compared, and ran the project's own checks and
+the hand-off. Every part passed, and the routed netlists and DEFs equal
+those of S15 and T19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Result
+   * - Slice sign-off
+     - SIGNOFF PASS at ``--release``, 29 checks, setup +28.5 ps at SS, hold
+       +9.5 ps at FF, IR drop 0.371%, mutants 26 of 30
+   * - Top sign-off
+     - SIGNOFF PASS at ``--release``, 30 checks with the level check, setup
+       +58.0 ps, hold +5.7 ps, IR drop 1.130%, 222.8 mW, mutants 28 of 30
+   * - Flat timing
+     - Setup +21.4 ps at SS and hold +6.2 ps at FF in ``func``, ``shift``
+       met, the pass-through exactly two cycles on all 576 bits
+   * - Slice budgets, skew
+     - Met in all eight placements (closest +0.5 ps); skew across levels
+       57.2 ps at SS and 30.4 ps at FF
+   * - Design targets
+     - Slice utilization 54.13% routed, SLVT 1.9% (slice) and 5.5% (top)
+   * - Scan and reset
+     - Shift through all ten chains; no control output unknown after reset,
+       on the RTL and the netlist
+   * - Hand-off
+     - Both folders pass their check, which fails on each of 20 damaged
+       copies; the resolved SDC give the project's slack within 1 ps, but
+       for the slice's ``shift`` mode (1.07 ps)
+
+The record of the run, with the report lines that decide, is in the
+sign-off run record, section "Release 1.0".
+
+Limits
+~~~~~~
+
+* No item is pending in signoff/pending.
+* Mutants 15, 23, 24 and 28 of the slice's draw and 12 and 21 of the top's
+  survive. 23 is equivalent, and the others change nothing that the
+  specification fixes at the ports.
+* The sign-off command checks DRC on sampled windows: 36 of 169 at the slice
+  and 370 of 1,848 at the top in the release run. Runs with other seeds
+  checked more, and windows that no run drew are unchecked.
+* The SRAM has a typical timing view only, derated by 10% at every corner.
+* Power and IR drop use activity from a simulation without cell delays, so
+  glitch power is left out, and an estimate of 4 mW for each SRAM.
+* Capture at speed in scan mode is not timed.
+* The smallest margins (slice budget +0.5 ps, hold +5.7 ps at the top) are
+  met, and their paths and remedies are in the margins record.
