@@ -17,8 +17,9 @@ SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) -j $(SIGNOFF_JO
 SIGNOFF_RELEASE_1_0 ?= 0
 ECO_PRE_OUT := $(SIGNOFF_OUT)/avc_top_eco1_parasitics
 
-# Each part runs even when an earlier one fails; the summary lists them all
-SIGNOFF_PARTS := \
+# Each part runs even when an earlier one fails; the summary lists them all. The list is
+# expanded when the rule runs, since it names folders that later make files define.
+SIGNOFF_PARTS = \
 	"slice layout|$(MAKE) slice-gds slice-views slice-image slice-paths" \
 	"slice sign-off|$(call SIGNOFF_WHOLE,avc_slice)" \
 	"top layout 1.0|$(MAKE) top-gds top-images"
