@@ -612,7 +612,8 @@ Hand-off views
 ``make eco-handoff`` writes the views of release 1.1 from the routed
 databases of S15 and of the ECO's top, one folder per level under
 ``build/handoff_eco1`` (``avc_top`` and ``avc_slice``), and holds them to
-one another. ``make handoff`` writes those of release 1.0, from S15 and
+one another. The release run of release 1.1 (commit 13ec0eb) built this
+package and its checks passed. ``make handoff`` writes those of release 1.0, from S15 and
 T19, under ``build/handoff`` in the same way. The slice's views are the
 ones that the top was built and signed off with, and they are the same in
 both releases. In the names below, ``<level>`` is

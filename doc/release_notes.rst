@@ -1,22 +1,27 @@
 Release notes
 =============
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
-Release 1.1 adds ``CTRL[1]`` (``COUNT_HOLD``), which stops all eight
-counters together so that one consistent set can be read, and raises the
-revision in ``ID`` to 0x41564302. The slice is release 1.0's. The top is a
-functional ECO of the routed top of release 1.0 (run T19): the RTL, model
-and testbench changes are patches in eco/ on the frozen sources, and the
-ECO stages copy the changed cones into T19's database, place the new cells
-without moving any cell, stitch the three new flops into their scan chains
-and route the touched nets again (runs/top_eco.rst).
+Release 1.1 of Pipestone-AVC is commit 13ec0eb. It adds ``CTRL[1]``
+(``COUNT_HOLD``), which stops all eight counters together so that one
+consistent set can be read, and raises the revision in ``ID`` to
+0x41564302. The slice is release 1.0's. The top is a functional ECO of the
+routed top of release 1.0 (run T19): the RTL, model and testbench changes
+are patches in eco/ on the frozen sources, and the ECO stages copy the
+changed cones into T19's database, place the new cells without moving any
+cell, stitch the three new flops into their scan chains and route the
+touched nets again (runs/top_eco.rst).
 
-Release 1.1 is not signed off. Every check of the sign-off command and
-every project check has passed on the ECO's top in separate runs, listed
-in the README, but no clean ``make signoff`` has run, and no commit is
-named as the release.
+One ``make signoff`` in a clean clone of commit 13ec0eb, with an empty build
+folder, rebuilt the slice and release 1.0's top from the frozen RTL, made
+the ECO to GDS, and ran the sign-off command at the release bars on the
+slice and on the ECO's top, the project's checks and the hand-off of the
+ECO's top. Every part passed in 1 hour 54 minutes, and both runs say SIGNOFF
+PASS at ``--release`` (runs/top_eco.rst, section "Release run"). Release
+1.0's top was rebuilt in that run but not signed off again; its own release
+run signed it off.
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +39,20 @@ named as the release.
    * - Timing
      - Top setup +37.5 ps at SS and hold +6.1 ps at FF; flat setup
        +21.4 ps and hold +6.3 ps; closest slice budget +11.5 ps
-   * - Not run
-     - One whole sign-off run of the ECO's top at ``--release``, and the
-       clean ``make signoff`` of release 1.1
+   * - Function
+     - Bench of 12 runs, 2.000 checks a cycle; the hold takes effect 45
+       ``clk`` edges (at most 40.9 ns) after the write; ECO mutants 29 of 30
+       and 20 of 20 in control
+   * - Hand-off
+     - ``make eco-handoff`` writes the package of release 1.1 in
+       build/handoff_eco1; the release run built and checked it
+   * - Open
+     - ECO mutant 13 and the slice's mutants 15, 23, 24 and 28; hand-off SDC
+       offsets of 1.06 ps (top) and 1.07 ps (slice shift), listed with a
+       1.2 ps bound
+   * - Not checked
+     - The top's DRC windows that no run drew (three draws of 370 of
+       1,848), and release 1.0's unchecked items below
 
 Release 1.0
 -----------

@@ -8,7 +8,9 @@ it, where clocks are still ideal. Area is the standard-cell area without
 fill, taps and macros. Each run that decided something has its record in
 this folder, in the slice layout runs, the top layout runs, the sign-off runs,
 and the row update paths and IR drop, and the release 1.1 ECO runs. The file signoff.csv holds the main figures
-of the last recorded whole sign-off run of each level. It is written by the sign-off command
+of the last recorded whole sign-off run of each level; those of release 1.1's top (``avc_top-eco1``)
+come from two recorded runs of some checks each; the release run's record check found every
+figure that it records among them (the release 1.1 ECO runs). It is written by the sign-off command
 (``signoff run ... --record``, or ``make signoff SIGNOFF_BARS=--record``) and is not edited by
 hand. A release run (``make signoff``) holds its figures to it within 2% and may not write it. The
 smallest timing margins and their paths are in the margins record.

@@ -695,3 +695,12 @@ The new phases add no catch to the draw, because the first pair already
 caught mutant 28. A release still counts only the top-level bench, so 28
 still survives at the release bars, and the slice's release figure stays 26
 of 30. No whole sign-off run was made on this bench.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 13ec0eb. Its release run, one ``make signoff`` in a clean clone of that
+commit, passed every part in 1 hour 54 minutes: the slice and the ECO's top (``avc_top-eco1``)
+say SIGNOFF PASS at ``--release``, and the project's checks and the hand-off of the ECO's top
+passed. The record of that run, with its figures, is in the release 1.1 ECO runs, section
+"Release run".

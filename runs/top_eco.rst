@@ -112,7 +112,7 @@ hold path between loads, and the only two reads of it see the loaded value, so n
 Sign-off runs on the ECO's top
 ------------------------------
 
-No whole sign-off run of the ECO's top has run. These ``--only`` runs, in the working checkout on
+Before the release run, no whole sign-off run of the ECO's top had run. These ``--only`` runs, in the working checkout on
 ECO2 (``eco_pre`` on ECO1), passed every check between them: ``eco_pre`` (frozen, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions, corners), ``eco_drc`` (drc on 370 of 1,848 windows, lvs, ir; its power
@@ -122,6 +122,115 @@ gatesim, power 222.8 mW, ir), the mutants run above, and ``eco_record3`` and ``e
 (``--record --only``), which wrote the ECO's 23 rows of runs/signoff.csv. ``levels`` passed against the slice's whole run of this machine (SIGNOFF
 PASS, 29 checks, record 19 of 19).
 
-Not run: one whole run of the ECO's top at ``--release``, which would be the release's sign-off,
-and the clean ``make signoff`` of release 1.1. DRC windows that no run drew are unchecked, as in
-release 1.0.
+These separate runs were followed by the release run below, which ran every check in one whole
+run at ``--release``.
+
+Release run
+-----------
+
+Release 1.1 is commit 13ec0eb. Its release run is one ``make signoff`` in a clean clone of that
+commit beside the working checkout, with an empty build folder, on eight sign-off jobs and four
+layout threads. Every part passed in 1 hour 54 minutes:
+
+::
+
+    slice layout       PASS     149 s
+    slice sign-off     PASS    1201 s
+    top layout 1.0     PASS     170 s
+    ECO layout         PASS     177 s
+    ECO parasitics     PASS     375 s
+    ECO budgets first  PASS      65 s
+    ECO sign-off       PASS    3518 s
+    flat timing        PASS      94 s
+    slice budgets      PASS      58 s
+    clock skew         PASS      51 s
+    design targets     PASS      11 s
+    slice scan shift   PASS       5 s
+    top scan shift     PASS     105 s
+    reset, RTL         PASS       1 s
+    reset, netlist     PASS      17 s
+    hand-off views     PASS     862 s
+
+Both whole runs say SIGNOFF PASS at ``--release``, with the lock compared and every recorded
+figure within its 2%:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1194 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS avc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 364 s
+    PASS  slack        48 of 48 items passed, 801 s
+    PASS  mutants      2 of 2 items passed, 1522 s
+    PASS  drc          3 of 3 items passed, 3505 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS avc_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO's routed netlist and DEF came out byte for byte as those of a rebuild in the working
+checkout, and the clone was left without a change, pictures included. Figures of the release run:
+
+.. csv-table:: Figures of the release run of release 1.1
+   :header-rows: 1
+
+   "figure", "avc_slice", "avc_top-eco1"
+   "setup slack at SS", "+28.5 ps", "+37.5 ps"
+   "hold slack at FF", "+9.5 ps", "+6.1 ps"
+   "frozen: cells added, removed, resized, moved", "", "49, 32, 1, 0 (goals: 150 added, 0 moved)"
+   "frozen: nets rerouted", "", "195 (goal 565)"
+   "power, workload", "25.76 mW", "222.83 mW"
+   "IR drop", "0.371% (2.60 mV)", "1.130% (7.91 mV)"
+   "mutants, all / control", "26 of 30 / 19 of 20", "29 of 30 / 20 of 20"
+   "lines / branches", "100% / 99.21%", "100% / 99.31%"
+   "copy of the hold, first event on the new side", "", "45 clk edges, 40.0 to 40.9 ns"
+   "slice budgets before the sign-off run", "", "closest +11.5 ps, hold of miss_entry at u_slice4"
+   "flat timing, func", "setup +21.4 ps at SS, hold +6.3 ps at FF", ""
+   "slice budgets", "closest +11.5 ps; setup +27.9 ps, inject_cfg at u_slice1", ""
+   "clock skew across levels", "57.2 ps at SS, 30.4 ps at FF", ""
+   "SLVT share", "1.9%", "5.5%"
+   "scan shift", "4 chains", "10 chains, chain 8 6,726 flops and chain 9 163, both inverting"
+   "four-state reset, ID", "", "41564302 on the patched RTL and the routed netlist"
+
+In the ECO's draw of mutants, 29 of 30 were caught. The command replaced mutant 1 as equivalent
+and set aside mutants 4 (a clock gate's enable held at 1) and 5 (one SRAM address bit inverted at
+every access), as its rules for such mutants say; mutant 13 survived, as above. The slice's
+survivors are 15, 23, 24 and 28 of release 1.0.
+
+The self-tests inside the run failed as they must: the reset check of the ECO's netlist against
+release 1.0's ID (``ID reads 41564302, not 41564301``), the scan shift against release 1.0's scan
+table and with the polarity inverter turned into a buffer, the hand-off check on 20 damaged
+copies and the SDC check on 4 bad inputs. The hand-off SDC check listed the ECO's top at 1.06 ps
+(``func`` and ``shift`` at SS) and the slice's ``shift`` mode at 1.07 ps (SS) and 1.04 ps (FF),
+within their 1.2 ps bounds.
+
+Release 1.0's top was rebuilt as the ECO's start but not signed off again in this run
+(``SIGNOFF_RELEASE_1_0=1`` adds its whole run and checks, about 80 minutes); its own release run
+signed it off (runs/signoff_runs.rst, section "Release 1.0").
+
+A first attempt, on the commit before 13ec0eb, was stopped by hand after the slice's run (SIGNOFF
+PASS) and the ECO's first budget check (PASS): that check wrote its report to /checks_first, since
+the list of parts was expanded before the ECO's build folder was defined. The list is now
+expanded when the rule runs, and the release run was made again from a new clone.
+
+More DRC windows
+----------------
+
+The sign-off command checks 370 of the top's 1,848 windows a run. Runs of ``--only drc`` with
+other seeds on the ECO's GDS, rebuilt in the working checkout with the same records as the release
+run's (only the dates in the library and cell headers differ), drew other windows:
+
+::
+
+    seed                 windows        result  markers in the stock rules, not judged
+    default, release run 370 of 1,848   PASS    516,255
+    2                    370 of 1,848   PASS    523,545
+    3                    370 of 1,848   PASS    523,376
+
+With the release run's own draw these are samples, not a check of every window: a window drawn by
+no run stays unchecked.
+
+Not checked by any run: the DRC windows that no run drew, and release 1.0's unchecked items
+(SRAM timing beyond the typical view, glitch power, capture at speed in scan).

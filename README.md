@@ -8,32 +8,45 @@ three 256x128 SRAMs each) in four mirrored pairs around a spine, under the top `
 
 ![The routed top: eight slices in four mirrored pairs around the spine](doc/images/avc_top_routed.png)
 
-## Release 1.1 (not yet signed off)
+## Release 1.1
 
 Release 1.1 adds the counter hold (`CTRL[1]`, `COUNT_HOLD`) and reads 0x41564302 from `ID`. It is
 made as a functional ECO of the routed top of release 1.0, with the slice unchanged: the RTL, model
 and testbench changes are patches in eco/ that make applies to a copy of the frozen sources, and
 `make eco-gds` runs the ECO stages on the database of T19 (runs/top_eco.rst). The ECO added 49
 cells, removed 32, resized one in place and moved none, and routed 195 nets again (the goals are
-150, 0 and 565). The picture shows the new cells highlighted on the routed top.
+at most 150 added, none moved and at most 565 nets). The picture shows the new cells highlighted
+on the routed top.
 
 ![The ECO's new cells on the routed top of release 1.0](doc/images/avc_top_eco1_cells.png)
 
-**Release 1.1 is not signed off.** No clean `make signoff` of release 1.1 has run, so no commit
-is named as release 1.1. Every check of the sign-off command has passed on the ECO's top, but in
-separate `--only` runs in the working checkout rather than in one whole run at `--release`
-(build/signoff_scratch, runs/top_eco.rst): `frozen`, `equiv`, `rtl`, `slack` (setup +37.5 ps at
-SS, hold +6.1 ps at FF), `drc` (370 of 1,848 windows), `lvs`, `power` (222.8 mW), `ir`, `bench`,
-`coverage`, `gatesim`, `mutants` (29 of 30 and 20 of 20 in control) and the rest; `levels` ran
-with the slice's whole run of this machine (SIGNOFF PASS, 29 checks). The project's own checks
-passed on the ECO's sign-off outputs: flat timing (setup +21.4 ps at SS, hold +6.3 ps at FF, the
-pass-through at two cycles), slice budgets in all eight placements (closest +11.5 ps, and
-`inject_cfg[6]` at `u_slice1` +27.9 ps after its launch register was swapped to LVT), clock skew
-57.2 ps at SS and 30.4 ps at FF, design targets, scan shift through every chain against the new
-scan table, the four-state reset check with the new ID, and the hand-off package with its checks
-(`make eco-handoff`). The hand-off SDC of the ECO's top differs from the project's constraints by
-up to 1.06 ps at SS, listed with a 1.2 ps bound. runs/signoff.csv holds the ECO's figures from a
-recorded run.
+Release 1.1 is commit 13ec0eb. One `make signoff` in a clean clone of that commit, with an empty
+build folder (the release run of release 1.1, runs/top_eco.rst, section "Release run"), rebuilt
+the slice and release 1.0's top from the frozen RTL (commit 8ef8d7b), made the ECO on that top to
+GDS, ran the sign-off command at the release bars on the slice and on the ECO's top with the
+locked limits compared, and ran the project's own checks and the hand-off on the ECO's top. Every
+part passed in 1 hour 54 minutes, and both the slice and the ECO's top (`avc_top-eco1`) say
+**SIGNOFF PASS** at `--release`. The ECO's figures equal those of the recorded runs, and the
+checkout was left unchanged, pictures included. The run rebuilt release 1.0's top as the ECO's
+start but did not sign it off again (`SIGNOFF_RELEASE_1_0=1` would add about 80 minutes); release
+1.0's own release run signed it off.
+
+**Signed off:** every check of the sign-off command on the slice (29 checks) and on the ECO's top
+(31 checks, among them `frozen` against release 1.0's top, `levels` and the ECO's goals), flat
+timing across both levels, the slice port budgets in all eight placements (judged on the ECO's
+extracted wires before its sign-off run and again after it), clock skew across levels, the design
+targets, scan shift through all ten chains against release 1.1's scan table, the four-state reset
+check on the patched RTL and on the ECO's routed netlist with ID 0x41564302, and the hand-off
+package of release 1.1 (`make eco-handoff`) with its checks. signoff/pending is empty.
+
+**Open:** mutants that the design benches do not catch: the slice's 15, 23, 24 and 28, as in
+release 1.0 below, and mutant 13 of the ECO's draw (one bit of `op_tag` in u_slice1 inverted on a
+hold path that no read sees; runs/top_eco.rst); the hand-off SDC of the ECO's top
+differs from the project's constraints by up to 1.06 ps at SS in both modes, and the slice's
+shift mode by up to 1.07 ps, each listed with a 1.2 ps bound (doc/integration.rst). **Not checked
+by any run:** the top's DRC windows that no run drew (the release run drew 370 of 1,848; two more
+seeds on the same GDS drew 370 each, runs/top_eco.rst), and release 1.0's unchecked items below,
+which still hold.
 
 ## Release 1.0
 
@@ -61,29 +74,35 @@ rests on a 4 mW estimate), and capture at speed in scan.
 
 ## Targets and results
 
-Every figure comes from the release run unless its source names another. "Slice run" and "top run"
-are the two whole sign-off runs inside it; "bench" is the top-level testbench as they ran it.
+The table gives release 1.1. Every figure comes from the release run of release 1.1 unless its
+source names another. "Slice run" and "ECO run" are the two whole sign-off runs inside it; "bench"
+is the top-level testbench of release 1.1 as the ECO run ran it. The last column gives release
+1.0's figure (runs/signoff_runs.rst, section "Release 1.0") where it differs.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| throughput | 2.0 checks a cycle, 2.2 G checks/s | 2.000 a cycle, 2.200 G/s | top run, bench, workload run |
-| one hot chunk on both channels | 2.0 checks a cycle | 2.000 | top run, bench, hot_chunk run |
-| hit latency | 12 cycles at most | 9 (rsp_valid at 8) | top run, bench, latency run |
-| full-range shootdown | 600 cycles at most | 529 | top run, bench, shootdown run |
-| clock at SS, slice | 909 ps | setup +28.5 ps, hold at FF +9.5 ps, both modes at every corner | slice run |
-| clock at SS, top | 909 ps | setup +58.0 ps, hold at FF +5.7 ps, both modes at every corner | top run |
-| flat timing, both levels | setup and hold met | func setup +21.4 ps at SS, hold +6.2 ps at FF; shift met | release run, `make flat-timing` |
-| slice port budgets | met in all eight placements | closest +0.5 ps (inject_cfg at u_slice1) | release run, `make slice-budgets` |
-| pass-through latency | exactly 2 cycles | 2 stages on all 576 bits | release run, `make flat-timing` |
-| clock skew across levels | 100 ps | 57.2 ps at SS, 30.4 ps at FF | release run, `make clock-skew` |
-| slice utilization | 53% | 52.85% placed, 54.13% routed | release run, slice flow report (placed) and `make design-targets` (routed) |
-| SLVT share | 28% of cells at most | slice 1.9%, top 5.5% | release run, `make design-targets` |
-| IR drop | 0.5% slice, 2.5% top | 0.371%, 1.130% | slice run, top run |
-| slice size | about 26,000 cells | 23,783 after synthesis (MERGE_ENTRIES 24), 27,750 routed | slice run |
-| top size | about 15,000 cells | 16,364 after synthesis, 26,636 routed | top run |
-| outline | about 1.7 to 1; lock: slice 16,435 um2, top 181,939 um2 | top 326.160 x 557.820 um (1.71), slice 127.872 x 128.520 um | slice run, top run (goals) |
-| coverage | 90% of lines and branches | 100% lines at both levels, branches 99.2% (slice), 99.3% (top) | slice run, top run |
-| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 (87%) and 19 of 20 in control, top 28 of 30 (93%) and 20 of 20, with each level's design bench alone | slice run, top run |
+| target | specification | measured, release 1.1 | source | release 1.0 |
+|---|---|---|---|---|
+| throughput | 2.0 checks a cycle, 2.2 G checks/s | 2.000 a cycle, 2.200 G/s | ECO run, bench, workload run | same |
+| one hot chunk on both channels | 2.0 checks a cycle | 2.000 | ECO run, bench, hot_chunk run | same |
+| hit latency | 12 cycles at most | 9 (rsp_valid at 8) | ECO run, bench, latency run | same |
+| full-range shootdown | 600 cycles at most | 529 | ECO run, bench, shootdown run | same |
+| counter hold takes effect | within 4 `apb_pclk` and 4 `clk` cycles of the write's end (about 43.6 ns) | first event on the new side 45 `clk` edges after the write, 40.0 to 40.9 ns, setting and clearing | ECO run, bench, table_valid and core_reset runs | no hold |
+| `ID` | 0x41564302 | 0x41564302 out of reset, RTL and routed netlist | release run, `make eco-reset-x-rtl eco-reset-x-netlist` | 0x41564301 |
+| clock at SS, slice | 909 ps | setup +28.5 ps, hold at FF +9.5 ps, both modes at every corner | slice run | same |
+| clock at SS, top | 909 ps | setup +37.5 ps, hold at FF +6.1 ps, both modes at every corner | ECO run | +58.0 ps, +5.7 ps |
+| flat timing, both levels | setup and hold met | func setup +21.4 ps at SS, hold +6.3 ps at FF; shift met | release run, `make eco-flat-timing` | hold +6.2 ps |
+| slice port budgets | met in all eight placements | closest +11.5 ps (hold, miss_entry at u_slice4); setup closest +27.9 ps (inject_cfg at u_slice1) | release run, `make eco-slice-budgets` | +0.5 ps (inject_cfg at u_slice1) |
+| pass-through latency | exactly 2 cycles | 2 stages on all 576 bits | release run, `make eco-flat-timing` | same |
+| clock skew across levels | 100 ps | 57.2 ps at SS, 30.4 ps at FF | release run, `make eco-clock-skew` | same |
+| slice utilization | 53% | 52.85% placed, 54.13% routed | release run, slice flow report (placed) and `make eco-design-targets` (routed) | same |
+| SLVT share | 28% of cells at most | slice 1.9%, top 5.5% | release run, `make eco-design-targets` | same |
+| IR drop | 0.5% slice, 2.5% top | 0.371%, 1.130% | slice run, ECO run | same |
+| slice size | about 26,000 cells | 23,783 after synthesis (MERGE_ENTRIES 24), 27,750 routed | slice run | same |
+| top size | about 15,000 cells | 16,389 after synthesis, 26,653 routed | ECO run | 16,364 and 26,636 |
+| outline | about 1.7 to 1; lock: slice 16,435 um2, top 181,939 um2 | top 326.160 x 557.820 um (1.71), slice 127.872 x 128.520 um | slice run, ECO run (goals, frozen) | same |
+| ECO size | at most 150 cells added, none moved, at most 2% of the top's nets rerouted (565) | 49 added, 32 removed, 1 resized, 0 moved, 195 nets rerouted | ECO run (frozen, goals) | |
+| ECO's slices | release 1.0's `avc_slice`: same LEF, GDS cell and placement | same in all eight instances | ECO run (frozen, macros, levels) | |
+| coverage | 90% of lines and branches | 100% lines at both levels, branches 99.2% (slice), 99.3% (top) | slice run, ECO run | same |
+| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 (87%) and 19 of 20 in control, top 29 of 30 (97%) and 20 of 20, with each level's design bench alone | slice run, ECO run | top 28 of 30 |
 
 ## Using the repository
 
