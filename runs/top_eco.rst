@@ -210,6 +210,15 @@ Release 1.0's top was rebuilt as the ECO's start but not signed off again in thi
 (``SIGNOFF_RELEASE_1_0=1`` adds its whole run and checks, about 80 minutes); its own release run
 signed it off (runs/signoff_runs.rst, section "Release 1.0").
 
+Release 1.0's hand-off stays available. After the release run, in the same clone, ``signoff run
+signoff/avc_top.toml --only parasitics`` on release 1.0's top (344 s), then ``make flat-timing
+slice-budgets clock-skew`` and ``make handoff handoff-selftest handoff-sdc-check
+handoff-sdc-selftest`` passed in 19 minutes in all, with release 1.0's figures: flat ``func``
+setup +21.4 ps at SS and hold +6.2 ps at FF, closest slice budget +0.5 ps (``inject_cfg[6]`` at
+``u_slice1``), skew 57.2 ps at SS and 30.4 ps at FF, both packages' checks and self-tests passing,
+and the slice's ``shift`` mode listed at 1.07 ps as before. Run in a checkout without those
+sign-off outputs, ``make handoff`` stopped at its first check and named ``make slice-budgets``.
+
 A first attempt, on the commit before 13ec0eb, was stopped by hand after the slice's run (SIGNOFF
 PASS) and the ECO's first budget check (PASS): that check wrote its report to /checks_first, since
 the list of parts was expanded before the ECO's build folder was defined. The list is now

@@ -118,7 +118,7 @@ is the top-level testbench of release 1.1 as the ECO run ran it. The last column
 | `make eco-flat-timing`, `eco-slice-budgets`, `eco-clock-skew`, `eco-design-targets` | the project's timing and target checks on the ECO's top, from its sign-off outputs |
 | `make eco-scan-shift`, `eco-reset-x-rtl`, `eco-reset-x-netlist` | scan shift through every chain against the release 1.1 scan table, and the four-state reset check with the expected ID 0x41564302; `eco-scan-selftest` and `eco-reset-x-selftest` see them fail on bad inputs |
 | `make eco-handoff` | the hand-off package of release 1.1 in build/handoff_eco1, built and checked as `make handoff` does |
-| `make handoff` | release 1.0's hand-off package of both levels in build/handoff, to run after `make signoff SIGNOFF_RELEASE_1_0=1`, whose sign-off runs and timing checks it reads (it stops with a message naming the missing step otherwise) (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, resolved SDC, pin plan and supply pads, slice port budgets, flat timing by path class, clock skew, MANIFEST), held to one another by a check that `make handoff-selftest` sees fail on 20 damaged copies |
+| `make handoff` | release 1.0's hand-off package of both levels in build/handoff, to run after the sign-off command's runs on the slice and on release 1.0's top (at least `--only parasitics`, as `make signoff SIGNOFF_RELEASE_1_0=1` leaves them) and `make flat-timing slice-budgets clock-skew`, whose outputs it reads; without them it stops with a message naming the step (GDS, LEF, Liberty at SS, TT and FF, routed netlist, SPEF, resolved SDC, pin plan and supply pads, slice port budgets, flat timing by path class, clock skew, MANIFEST), held to one another by a check that `make handoff-selftest` sees fail on 20 damaged copies |
 | `make handoff-sdc-check` | the resolved SDC against the project's constraints in fresh timing sessions at SS and FF; `make handoff-sdc-selftest` sees it fail on bad inputs |
 | `make margin-paths` | the paths behind the smallest timing margins (a report, runs/margins.rst) |
 | `make slice-paths` | the read-modify-write, walk and fill paths of the routed slice at SS |
