@@ -225,3 +225,73 @@ was fixed as the table states.
      - ``make eco-reset-x-rtl`` and ``eco-reset-x-netlist``, and ``make
        eco-reset-x-selftest``, in which the ECO's netlist fails against
        release 1.0's ID
+
+Release 1.2 change
+------------------
+
+The plan of the release 1.2 change (clock gates for the slice's memories
+and data registers, and a clock tree built for power) was reviewed in the
+same way, against the interface specification, the slice's RTL, its
+clock-tree stage and make rules, and the power, activity and timing reports
+of the release 1.1 slice. The plan was fixed as the table states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A memory gate enabled by ``ce`` misses setup at SS. ``ce`` reaches
+       the tag memory's ``ce_in`` with +91.1 ps, and a gate in the place of
+       the memory's clock buffer has its clock pin about 72 ps earlier and
+       a setup of its own, which leaves about -10 ps.
+     - high
+     - The gate's enable is an OR of register outputs (initialization,
+       walk, sequencer busy, queue candidate, retry waiting), settled early
+       in the cycle, and covers every access. ``ce`` stays on ``ce_in``.
+     - The slice's sign-off timing with the gates placed (the enable paths
+       in runs/power_release12.rst), and ``make pwr1-memory-gates``, in
+       which every access kind of the testbench's runs meets a gated memory
+       with its clock enabled (``make pwr1-memory-gates-selftest`` fails an
+       enable without the sequencer's term)
+   * - P2
+     - The clock-tree stage of release 1.0 hangs each memory's clock pin on
+       a buffer found by climbing from an ungated leaf. With the gate in
+       the wrapper that net is the gate's output, so the stage stops, or
+       the gate drives nothing. Editing the stage would also change the
+       rebuild of release 1.0's slice.
+     - high
+     - The release 1.2 slice has its own build folder, settings and
+       clock-tree stage, which hangs each memory gate where release 1.0's
+       buffer hangs. Release 1.0's scripts and build folder are unchanged.
+     - A clean ``make signoff`` that rebuilds release 1.0's slice and top
+       and release 1.1's ECO with the routed files of release 1.1's release
+       run (digests in the run record), and the release 1.2 slice's clock
+       report, with each memory clock pin behind its gate
+   * - P3
+     - Gating ``out_rsp`` changes a slice port while ``out_valid`` is low.
+       The testbench never looks at it then, and with the testbench locked
+       a mutant there cannot get a test.
+     - high
+     - No register that drives a slice port is gated. Each new enable is a
+       plain function of its stage's valid, so that an enable held at 1
+       changes nothing the ports show.
+     - The mutant check of ``avc_slice-pwr1`` at the release bars with the
+       locked testbench, and the list of new enables and the mutants drawn
+       on them in runs/power_release12.rst
+   * - P4
+     - The power target rested on the memory model, which charges its clock
+       pin at every edge whether ``ce_in`` is high or not. Gating the
+       memories gave most of the planned saving while the 4 mW estimate of
+       a memory does not move.
+     - high
+     - The target is the slice's power outside the memories (at most
+       3.97 mW against 4.41 mW) and the top's power (at most 219.3 mW). The
+       memory model's power and the gates' share of it are reported on
+       their own lines as the model's figures.
+     - The goals of ``avc_slice-pwr1`` and ``avc_top-pwr1``, and the
+       before-and-after table by part in runs/power_release12.rst

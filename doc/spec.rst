@@ -419,6 +419,85 @@ The three flip-flops of the hold are the live bit on ``apb_pclk``, its bit
 of the held copy under the copy's clock gate and the core's copy under the
 core configuration gate.
 
+Slice clock gating from release 1.2
+-----------------------------------
+
+Release 1.2 lowers the slice's power and changes nothing that a port or a
+register of the interface specification shows. The slice is hardened again
+inside release 1.0's abstract, so its pins, pin order and outline stay.
+
+Each ``avc_sram`` wrapper clocks its macro through a clock gate of its own.
+The gate's enable is formed from register outputs only, so it is settled
+early in the cycle, and it is high in every cycle in which the macro's
+``ce`` can be high:
+
+.. list-table:: SRAM clock enables
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Macro
+     - Clock enabled while
+   * - ``u_tag_ram``
+     - initialization, a shootdown walk, the read-modify-write sequencer is
+       busy, the queue holds a candidate or a retry is waiting
+   * - ``u_data_ram0``, ``u_data_ram1``
+     - initialization, the sequencer is busy, the queue holds a candidate
+       or a retry is waiting
+
+``ce`` itself still drives ``ce_in``, so the macro sees exactly the accesses
+of release 1.1. Its read data stays on ``rd_out`` while the clock is
+stopped, as the RTL expects when it registers the read data in the next
+cycle. ``ce`` is not used as the enable, because it settles late in the
+cycle and the gate's clock pin is about 70 ps ahead of the macro's.
+
+The data registers of the lane pipeline and of the read-modify-write
+sequencer load through clock gates whose enables are their stages' valid
+signals:
+
+.. list-table:: Data register gates
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_queue.u_lane0_gate``, ``u_lane1_gate``
+     - ``lane0_q``, ``lane1_q``
+     - ``in_valid[0]``, ``in_valid[1]``
+   * - ``u_issue.u_lane_gate``
+     - ``l0_lane0``, ``l0_lane1``, ``l0_set``, ``l0_entry``,
+       ``l0_relook``, ``l0_lane1_first``
+     - a queue candidate or a retry is waiting (the registers still load
+       only on ``lookup_read``)
+   * - ``u_lookup.u_l1_gate``
+     - ``l1_lane0``, ``l1_lane1``, ``l1_set``, ``l1_entry``, ``l1_relook``,
+       ``l1_lane1_first``
+     - ``l0_valid`` is nonzero
+   * - ``u_lookup.u_l2_gate``
+     - ``l2_lane0``, ``l2_lane1``, ``l2_set``, ``l2_status``, ``l2_entry``,
+       ``l2_relook``, ``l2_lane1_first``, ``l2_repair_hard``,
+       ``l2_repair_clear``
+     - ``l1_valid`` is nonzero
+   * - ``u_rmw.u_install_gate``
+     - ``op_data``, ``op_tag``, ``entry``
+     - an install starts
+
+Apart from the queue's input registers, these registers already loaded only
+under the same condition, so their contents are those of release 1.1 in
+every cycle. The queue's input registers loaded every cycle; they now keep
+their last request while their ``in_valid`` is low, and are read only when
+it was high. No register that drives a slice port is gated, so
+``out_rsp``, ``miss_key`` and the other port registers change exactly as in
+release 1.1.
+
+Like every other gate, the new ones are ``ICGx1_ASAP7_75t_R`` cells behind
+``avc_clock_gate``, with the test enable on ``scan_en`` and the clock
+enabled while the slice's reset is asserted. In scan shift every gate is
+open, so the memories' clocks run at the shift clock and each macro sees
+whatever ``ce``, ``we`` and address the shifting flops form, as in release
+1.1. Memory contents are not preserved across scan. The gates add no flop,
+so the slice's chains keep their lengths and polarity.
+
 Clocks, resets and test
 -----------------------
 
