@@ -1,0 +1,26 @@
+# Gated slice layout settings
+
+# Point release 1.0's settings at this build folder, also where its stage
+# scripts source them again
+set pwr1_root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+if {![info exists ::env(SLICE_BUILD)]} {
+    set ::env(SLICE_BUILD) $pwr1_root/build/avc_slice_pwr1
+}
+source $pwr1_root/flow/avc_slice/settings.tcl
+
+# Floorplan
+# Release 1.0's core, so that the abstract stays the same
+set core_size {127.008 127.440}
+
+# Clock tree
+set sram_gate_pin CLK
+# Macro clock arrivals of release 1.0 at SS, early, in ps, as its clock
+# tree stage estimated them (179 to 181 ps on its routed slice)
+set sram_clock_arrival {u_tag_ram 189.8 u_data_ram0 191.5 u_data_ram1 192.3}
+# Gates tried in front of each memory, weakest first, on the parent net of
+# the nearest ungated leaf and up to this many nets above it; the pair
+# nearest the arrival above stays
+set sram_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
+    ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set sram_gate_levels_up 2
+set clock_tree_options {}
