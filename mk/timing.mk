@@ -33,6 +33,7 @@ TIMING_TOP_DEF ?= $(TIMING_TOP_OUT)/layout/final.def
 TIMING_SLICE_SPEF ?= $(TIMING_SLICE_OUT)/parasitics/%.spef
 TIMING_TOP_SPEF ?= $(TIMING_TOP_OUT)/parasitics/%.spef
 TIMING_SLICE_LEF ?= $(BUILD)/avc_slice/views/avc_slice.lef
+TIMING_SLICE_FLOORPLAN ?= $(BUILD)/avc_slice/reports/floorplan.rpt
 TIMING_LEFS = $(TIMING_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	$(TIMING_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(TIMING_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -99,7 +100,7 @@ clock-skew: $(TIMING_VIEWS)
 design-targets: $(TIMING_VIEWS)
 	@python3 scripts/design_targets.py --slice-def $(TIMING_SLICE_DEF) --top-def $(TIMING_TOP_DEF) \
 		$(addprefix --lef ,$(TIMING_LEFS)) --slice-settings flow/avc_slice/settings.tcl \
-		--floorplan-report $(BUILD)/avc_slice/reports/floorplan.rpt \
+		--floorplan-report $(TIMING_SLICE_FLOORPLAN) \
 		--data "$(TIMING_LABEL)" --report $(TIMING_REPORTS)/design_targets.rpt
 
 TARGETS += flat-timing slice-budgets clock-skew design-targets
@@ -157,7 +158,7 @@ timing-selftest: $(TIMING_VIEWS)
 	$(call timing_bad_input,design targets with every slice cell SLVT,\
 		python3 scripts/design_targets.py --slice-def $(TIMING_CASES)/slvt.def --top-def $(TIMING_TOP_DEF) \
 		$(addprefix --lef ,$(TIMING_LEFS)) --slice-settings flow/avc_slice/settings.tcl \
-		--floorplan-report $(BUILD)/avc_slice/reports/floorplan.rpt --data bad \
+		--floorplan-report $(TIMING_SLICE_FLOORPLAN) --data bad \
 		--report $(TIMING_CASES)/slvt.rpt,$(TIMING_CASES)/slvt.rpt,MISS  avc_slice:)
 	@echo "timing-selftest: every check failed on its bad input"
 

@@ -12,6 +12,18 @@ HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 TOP_VIEWS := $(HANDOFF_TOP_BUILD)/views
 top_view_stamps = $(patsubst %,$(HANDOFF_TOP_BUILD)/stamps/%.sha256,$(1))
 
+# The slice that the package holds and the top's views read: its build folder, views,
+# clock report, and what makes its GDS and views. A later release with a slice of its own
+# points these at that slice and leaves SLICE_LEF and the rest alone, because the stamps
+# of the earlier tops that its top is built from read them.
+HANDOFF_SLICE_BUILD ?= $(SLICE_BUILD)
+HANDOFF_SLICE_VIEWS ?= $(SLICE_VIEWS)
+HANDOFF_SLICE_LEF ?= $(SLICE_LEF)
+HANDOFF_SLICE_LIB_SLOW ?= $(SLICE_LIB_SLOW)
+HANDOFF_SLICE_LIB_FAST ?= $(SLICE_LIB_FAST)
+HANDOFF_SLICE_CLOCK_REPORT ?= $(SLICE_CLOCK_REPORT)
+HANDOFF_SLICE_TARGETS ?= slice-gds slice-views
+
 # Slice parasitics; the slice's LEF and Liberty come from slice-views
 $(SLICE_STAMPS)/parasitics.sum: $(SLICE_BUILD)/10_final.odb FORCE
 	$(call slice_stamp,parasitics,flow/avc_slice/parasitics.tcl $(SLICE_COMMON) $(SLICE_BUILD)/10_final.odb)
@@ -23,16 +35,16 @@ $(SLICE_BUILD)/views/avc_slice.spef: $(SLICE_STAMPS)/parasitics.sum
 define top_view
 	@mkdir -p $(HANDOFF_TOP_BUILD)/logs
 	@echo "avc_top: $(subst _, ,$(patsubst 13_%,%,$(2)))"
-	@TOP_BUILD=$(abspath $(HANDOFF_TOP_BUILD)) SLICE_LEF=$(abspath $(SLICE_LEF)) \
-		SLICE_LIB_SLOW=$(abspath $(SLICE_LIB_SLOW)) SLICE_LIB_FAST=$(abspath $(SLICE_LIB_FAST)) \
-		SLICE_CLOCK_REPORT=$(abspath $(SLICE_CLOCK_REPORT)) $(3) \
+	@TOP_BUILD=$(abspath $(HANDOFF_TOP_BUILD)) SLICE_LEF=$(abspath $(HANDOFF_SLICE_LEF)) \
+		SLICE_LIB_SLOW=$(abspath $(HANDOFF_SLICE_LIB_SLOW)) SLICE_LIB_FAST=$(abspath $(HANDOFF_SLICE_LIB_FAST)) \
+		SLICE_CLOCK_REPORT=$(abspath $(HANDOFF_SLICE_CLOCK_REPORT)) $(3) \
 		THREADS=$(TOP_THREADS) $(call PNR_SCRIPT,$(TOP_THREADS)) $(TOP_FLOW)/$(1).tcl \
 		> $(HANDOFF_TOP_BUILD)/logs/$(2).log 2>&1 || \
 		{ tail -n 30 $(HANDOFF_TOP_BUILD)/logs/$(2).log; rm -f $@; exit 1; }
 endef
 
 # Top abstract, parasitics and a timing view of each corner in a session of its own
-TOP_VIEW_INPUTS := $(TOP_SETTINGS) $(HANDOFF_TOP_BUILD)/final/avc_top.odb $(SLICE_LEF) $(SLICE_LIB_SLOW)
+TOP_VIEW_INPUTS := $(TOP_SETTINGS) $(HANDOFF_TOP_BUILD)/final/avc_top.odb $(HANDOFF_SLICE_LEF) $(HANDOFF_SLICE_LIB_SLOW)
 
 $(TOP_VIEWS)/avc_top.lef: $(call top_view_stamps,$(TOP_FLOW)/abstract.tcl $(TOP_VIEW_INPUTS))
 	$(call top_view,abstract,13_abstract)
@@ -40,13 +52,13 @@ $(TOP_VIEWS)/avc_top.lef: $(call top_view_stamps,$(TOP_FLOW)/abstract.tcl $(TOP_
 $(TOP_VIEWS)/avc_top.spef: $(call top_view_stamps,$(TOP_FLOW)/parasitics.tcl $(TOP_VIEW_INPUTS))
 	$(call top_view,parasitics,13_parasitics)
 
-top_view_corner = SLICE_LIB_VIEW=$(abspath $(SLICE_VIEWS)/avc_slice_$*.lib) VIEW_CORNER=$(shell echo $* | tr a-z A-Z)
+top_view_corner = SLICE_LIB_VIEW=$(abspath $(HANDOFF_SLICE_VIEWS)/avc_slice_$*.lib) VIEW_CORNER=$(shell echo $* | tr a-z A-Z)
 
 # Keep the stamp of each slice view, or make deletes the TT one as an intermediate file and
 # writes the top's TT view again on every run
-.SECONDARY: $(call top_view_stamps,$(foreach corner,$(HANDOFF_CORNERS),$(SLICE_VIEWS)/avc_slice_$(corner).lib))
+.SECONDARY: $(call top_view_stamps,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_VIEWS)/avc_slice_$(corner).lib))
 $(TOP_VIEWS)/avc_top_%.lib: $(call top_view_stamps,$(TOP_FLOW)/timing_view.tcl $(TOP_VIEW_INPUTS) $(TOP_SDC) \
-		$(SLICE_VIEWS)/avc_slice_%.lib)
+		$(HANDOFF_SLICE_VIEWS)/avc_slice_%.lib)
 	$(call top_view,timing_view,13_timing_view_$*,$(top_view_corner))
 
 # Constraints handed off: the resolved ones of make handoff-sdc (views_sdc.mk), which the
@@ -101,15 +113,15 @@ define handoff_sessions_newer
 endef
 
 .PHONY: handoff handoff-slice handoff-top handoff-selftest
-handoff-slice: slice-gds slice-views $(SLICE_BUILD)/views/avc_slice.spef $(if $(HANDOFF_SDC_DIR),handoff-sdc)
+handoff-slice: $(HANDOFF_SLICE_TARGETS) $(HANDOFF_SLICE_BUILD)/views/avc_slice.spef $(if $(HANDOFF_SDC_DIR),handoff-sdc)
 	$(call handoff_sessions_newer,$(TIMING_BUILD)/budgets/func_SS.txt $(TIMING_BUILD)/budgets/func_FF.txt,\
-		$(SLICE_BUILD)/final/avc_slice.def $(HANDOFF_TOP_BUILD)/final/avc_top.def,slice-budgets)
-	$(call handoff_views,avc_slice,$(SLICE_BUILD)/final,$(SLICE_BUILD)/views)
+		$(HANDOFF_SLICE_BUILD)/final/avc_slice.def $(HANDOFF_TOP_BUILD)/final/avc_top.def,slice-budgets)
+	$(call handoff_views,avc_slice,$(HANDOFF_SLICE_BUILD)/final,$(HANDOFF_SLICE_BUILD)/views)
 	$(call handoff_table,slice_budgets,python3 scripts/slice_budgets.py \
 		--setup-session $(TIMING_BUILD)/budgets/func_SS.txt --hold-session $(TIMING_BUILD)/budgets/func_FF.txt \
 		--slice-sdc constraints/avc_slice_func.sdc --top-sdc constraints/avc_top_func.sdc --top-def $(TIMING_TOP_DEF) \
 		--data "$(TIMING_LABEL)" --report $(HANDOFF_LOGS)/slice_budgets.rpt --table $(HANDOFF)/avc_slice/avc_slice_budgets)
-	$(call handoff_table,avc_slice_pins,python3 scripts/pin_plan.py --def $(SLICE_BUILD)/final/avc_slice.def \
+	$(call handoff_table,avc_slice_pins,python3 scripts/pin_plan.py --def $(HANDOFF_SLICE_BUILD)/final/avc_slice.def \
 		--level avc_slice --output $(HANDOFF)/avc_slice/avc_slice_pins.csv)
 	$(call handoff_finish,avc_slice)
 

@@ -25,12 +25,12 @@ HANDOFF_SDC_TIMER ?= openroad
 HANDOFF_SDC_TCL ?= tclsh
 
 # Inputs of each level: the views that the hand-off folder copies; the top reads the slice's views
-handoff_sdc_netlist = $(if $(filter avc_top,$(1)),$(HANDOFF_TOP_BUILD)/final/avc_top.v,$(SLICE_BUILD)/final/avc_slice.v)
-handoff_sdc_spef = $(if $(filter avc_top,$(1)),$(TOP_VIEWS)/avc_top.spef,$(SLICE_BUILD)/views/avc_slice.spef)
-handoff_sdc_block_lefs = $(if $(filter avc_top,$(1)),$(SLICE_VIEWS)/avc_slice.lef)
-handoff_sdc_block_libs = $(if $(filter avc_top,$(1)),$(SLICE_VIEWS)/avc_slice_%.lib)
+handoff_sdc_netlist = $(if $(filter avc_top,$(1)),$(HANDOFF_TOP_BUILD)/final/avc_top.v,$(HANDOFF_SLICE_BUILD)/final/avc_slice.v)
+handoff_sdc_spef = $(if $(filter avc_top,$(1)),$(TOP_VIEWS)/avc_top.spef,$(HANDOFF_SLICE_BUILD)/views/avc_slice.spef)
+handoff_sdc_block_lefs = $(if $(filter avc_top,$(1)),$(HANDOFF_SLICE_VIEWS)/avc_slice.lef)
+handoff_sdc_block_libs = $(if $(filter avc_top,$(1)),$(HANDOFF_SLICE_VIEWS)/avc_slice_%.lib)
 handoff_sdc_inputs = $(call handoff_sdc_netlist,$(1)) $(call handoff_sdc_spef,$(1)) $(call handoff_sdc_block_lefs,$(1)) \
-	$(if $(filter avc_top,$(1)),$(foreach corner,ss tt ff,$(SLICE_VIEWS)/avc_slice_$(corner).lib))
+	$(if $(filter avc_top,$(1)),$(foreach corner,ss tt ff,$(HANDOFF_SLICE_VIEWS)/avc_slice_$(corner).lib))
 handoff_sdc_raw = $(HANDOFF_SDC)/$(1)/check/$(2)_$(3)_$(4).txt
 handoff_sdc_project_raws = $(foreach corner,$(HANDOFF_SDC_PICK_CORNERS),$(call handoff_sdc_raw,$(1),$(2),$(corner),project))
 
@@ -83,7 +83,7 @@ handoff_sdc_pairs = $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDO
 	$(call handoff_sdc_raw,$(1),$(mode),$(corner),handoff)))
 
 .PHONY: handoff-sdc handoff-sdc-check handoff-sdc-selftest
-handoff-sdc: $(SLICE_BUILD)/views/avc_slice.spef $(TOP_VIEWS)/avc_top.spef
+handoff-sdc: $(HANDOFF_SLICE_BUILD)/views/avc_slice.spef $(TOP_VIEWS)/avc_top.spef
 	@$(MAKE) -s --no-print-directory -j $(HANDOFF_SDC_JOBS) $(foreach level,$(HANDOFF_SDC_LEVELS),\
 		$(foreach mode,$(HANDOFF_SDC_MODES),$(call handoff_sdc_project_raws,$(level),$(mode))))
 	@$(MAKE) -s --no-print-directory $(HANDOFF_SDC_FILES)
