@@ -10,19 +10,27 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_BARS ?= --release
 SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
 
-# Release 1.1: the slice and release 1.0's top are rebuilt as they were, the ECO is made on
-# that top, and the sign-off runs judge the slice and the ECO's top. Release 1.0's top is
-# signed off by its own release run; SIGNOFF_RELEASE_1_0=1 runs its sign-off and project
-# checks here too, which adds about 80 minutes.
+# Release 1.2 by default: release 1.0's slice and top and release 1.1's ECO are rebuilt and
+# held to the routed files of release 1.1's release run, then the release 1.2 slice is
+# hardened and signed off, release 1.1's top takes it, and the top's sign-off run and the
+# project's checks follow. SIGNOFF_RELEASE=1.1 runs release 1.1's release run instead.
+# Release 1.0's top is signed off by its own release run; SIGNOFF_RELEASE_1_0=1 adds its
+# sign-off and project checks to either, which takes about 80 minutes more.
+SIGNOFF_RELEASE ?= 1.2
 SIGNOFF_RELEASE_1_0 ?= 0
 ECO_PRE_OUT := $(SIGNOFF_OUT)/avc_top_eco1_parasitics
+PWR1_PRE_OUT := $(SIGNOFF_OUT)/avc_top_pwr1_parasitics
 
 # Each part runs even when an earlier one fails; the summary lists them all. The list is
 # expanded when the rule runs, since it names folders that later make files define.
 SIGNOFF_PARTS = \
 	"slice layout|$(MAKE) slice-gds slice-views slice-image slice-paths" \
-	"slice sign-off|$(call SIGNOFF_WHOLE,avc_slice)" \
 	"top layout 1.0|$(MAKE) top-gds top-images"
+# Release 1.0's slice is signed off where a top of release 1.0 or 1.1 is
+ifneq ($(SIGNOFF_RELEASE)-$(SIGNOFF_RELEASE_1_0),1.2-0)
+SIGNOFF_PARTS += \
+	"slice sign-off|$(call SIGNOFF_WHOLE,avc_slice)"
+endif
 ifeq ($(SIGNOFF_RELEASE_1_0),1)
 SIGNOFF_PARTS += \
 	"top sign-off 1.0|$(call SIGNOFF_WHOLE,avc_top)" \
@@ -37,7 +45,9 @@ endif
 # The slice budgets of the ECO's top are judged once on its extracted wires before its whole
 # sign-off run, since only that check sees the inject_cfg margin at u_slice1
 SIGNOFF_PARTS += \
-	"ECO layout|$(MAKE) eco-gds eco-image" \
+	"ECO layout|$(MAKE) eco-gds eco-image"
+ifeq ($(SIGNOFF_RELEASE),1.1)
+SIGNOFF_PARTS += \
 	"ECO parasitics|$(SIGNOFF) run signoff/avc_top_eco1.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(ECO_PRE_OUT)" \
 	"ECO budgets first|$(MAKE) eco-slice-budgets ECO_SIGNOFF_OUT=$(ECO_PRE_OUT) ECO_CHECKS=$(ECO_BUILD)/checks_first" \
 	"ECO sign-off|$(call SIGNOFF_WHOLE,avc_top_eco1)" \
@@ -50,6 +60,27 @@ SIGNOFF_PARTS += \
 	"reset, RTL|$(MAKE) eco-reset-x-rtl" \
 	"reset, netlist|$(MAKE) eco-reset-x-netlist eco-reset-x-selftest" \
 	"hand-off views|$(MAKE) eco-handoff eco-handoff-selftest eco-handoff-sdc-check eco-handoff-sdc-selftest"
+else
+SIGNOFF_PARTS += \
+	"rebuilt 1.0 and 1.1|$(MAKE) rebuild-digests rebuild-digests-selftest" \
+	"slice layout 1.2|$(MAKE) pwr1-src slice-pwr1-gds slice-pwr1-views slice-pwr1-memory-clocks slice-pwr1-image slice-pwr1-lef-check slice-pwr1-lef-check-selftest" \
+	"memory gates|$(MAKE) pwr1-memory-gates pwr1-memory-gates-selftest" \
+	"slice sign-off 1.2|$(call SIGNOFF_WHOLE,avc_slice_pwr1)" \
+	"top layout 1.2|$(MAKE) top-pwr1-final top-pwr1-gds top-pwr1-compare" \
+	"parasitics 1.2|$(SIGNOFF) run signoff/avc_top_pwr1.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(PWR1_PRE_OUT)" \
+	"budgets first 1.2|$(MAKE) pwr1-slice-budgets PWR1_SIGNOFF_OUT=$(PWR1_PRE_OUT) PWR1_CHECKS=$(PWR1_TOP_BUILD)/checks_first" \
+	"top sign-off 1.2|$(call SIGNOFF_WHOLE,avc_top_pwr1)" \
+	"flat timing|$(MAKE) pwr1-flat-timing" \
+	"slice budgets|$(MAKE) pwr1-slice-budgets" \
+	"clock skew|$(MAKE) pwr1-clock-skew" \
+	"design targets|$(MAKE) pwr1-design-targets" \
+	"slice scan shift|$(MAKE) pwr1-scan-shift-slice" \
+	"top scan shift|$(MAKE) pwr1-scan-shift pwr1-scan-selftest" \
+	"reset, RTL|$(MAKE) pwr1-reset-x-rtl" \
+	"reset, netlist|$(MAKE) pwr1-reset-x-netlist pwr1-reset-x-selftest" \
+	"power by part|$(MAKE) power-record POWER_RECORD_SLICE=$(SIGNOFF_OUT)/avc_slice_pwr1 POWER_RECORD_TOP=$(SIGNOFF_OUT)/avc_top_pwr1 POWER_RECORD_SLICE_CONFIG=signoff/avc_slice_pwr1.toml POWER_RECORD_TOP_CONFIG=signoff/avc_top_pwr1.toml POWER_RECORD_RST=$(SIGNOFF_OUT)/power_release12.rst POWER_RECORD_JSON=$(SIGNOFF_OUT)/power_release12.json" \
+	"hand-off views|$(MAKE) pwr1-handoff pwr1-handoff-selftest pwr1-handoff-sdc-check pwr1-handoff-sdc-selftest"
+endif
 
 .PHONY: signoff
 signoff:
