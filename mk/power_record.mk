@@ -100,3 +100,32 @@ power-record-selftest:
 	@echo "power-record-selftest: the intact copy passed and every damaged copy failed"
 
 TARGETS += power-record power-record-selftest
+
+# Release 1.2 against release 1.1, by part: the record of the release 1.2 runs, then the
+# before-and-after table against release 1.1's record
+POWER_RELEASE12_SLICE ?= $(BUILD)/signoff/avc_slice_pwr1
+POWER_RELEASE12_TOP ?= $(BUILD)/signoff/avc_top_pwr1
+POWER_RELEASE12_OUT ?= runs
+POWER_COMPARE = python3 scripts/power_compare.py --before runs/power_release11.json --before-name "release 1.1" \
+	--after-name "release 1.2"
+
+.PHONY: power-release12 power-compare-selftest
+power-release12:
+	@$(MAKE) --no-print-directory power-record POWER_RECORD_SLICE=$(POWER_RELEASE12_SLICE) \
+		POWER_RECORD_TOP=$(POWER_RELEASE12_TOP) POWER_RECORD_SLICE_CONFIG=signoff/avc_slice_pwr1.toml \
+		POWER_RECORD_TOP_CONFIG=signoff/avc_top_pwr1.toml POWER_RECORD_RST=$(POWER_RELEASE12_OUT)/power_release12.rst \
+		POWER_RECORD_JSON=$(POWER_RELEASE12_OUT)/power_release12.json
+	@$(POWER_COMPARE) --after $(POWER_RELEASE12_OUT)/power_release12.json --rst $(POWER_RELEASE12_OUT)/power_compare12.rst
+
+# Bad input: release 1.1's record without the flip-flops of its slice
+power-compare-selftest:
+	@mkdir -p $(POWER_RECORD_CASES)
+	@python3 -c "import json, sys; record = json.load(open('runs/power_release11.json')); \
+		del record['runs'][0]['parts_mw']['flip-flops']; json.dump(record, open(sys.argv[1], 'w'))" \
+		$(POWER_RECORD_CASES)/no_flops.json
+	@if $(POWER_COMPARE) --after $(POWER_RECORD_CASES)/no_flops.json --rst $(POWER_RECORD_CASES)/no_flops.rst \
+		> $(POWER_RECORD_CASES)/no_flops.log 2>&1; then \
+		echo "selftest: FAIL, the comparison passed a record without flip-flops"; exit 1; fi
+	@echo "selftest: the comparison fails on a record without flip-flops: $$(tail -n 1 $(POWER_RECORD_CASES)/no_flops.log)"
+
+TARGETS += power-release12 power-compare-selftest

@@ -66,7 +66,8 @@ SIGNOFF_PARTS += \
 	"slice layout 1.2|$(MAKE) pwr1-src slice-pwr1-gds slice-pwr1-views slice-pwr1-memory-clocks slice-pwr1-image slice-pwr1-lef-check slice-pwr1-lef-check-selftest" \
 	"memory gates|$(MAKE) pwr1-memory-gates pwr1-memory-gates-selftest" \
 	"slice sign-off 1.2|$(call SIGNOFF_WHOLE,avc_slice_pwr1)" \
-	"top layout 1.2|$(MAKE) top-pwr1-final top-pwr1-gds top-pwr1-compare" \
+	"gate paths 1.2|$(MAKE) slice-pwr1-gate-paths" \
+	"top layout 1.2|$(MAKE) top-pwr1-final top-pwr1-gds top-pwr1-compare top-pwr1-compare-selftest" \
 	"parasitics 1.2|$(SIGNOFF) run signoff/avc_top_pwr1.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(PWR1_PRE_OUT)" \
 	"budgets first 1.2|$(MAKE) pwr1-slice-budgets PWR1_SIGNOFF_OUT=$(PWR1_PRE_OUT) PWR1_CHECKS=$(PWR1_TOP_BUILD)/checks_first" \
 	"top sign-off 1.2|$(call SIGNOFF_WHOLE,avc_top_pwr1)" \
@@ -78,7 +79,7 @@ SIGNOFF_PARTS += \
 	"top scan shift|$(MAKE) pwr1-scan-shift pwr1-scan-selftest" \
 	"reset, RTL|$(MAKE) pwr1-reset-x-rtl" \
 	"reset, netlist|$(MAKE) pwr1-reset-x-netlist pwr1-reset-x-selftest" \
-	"power by part|$(MAKE) power-record POWER_RECORD_SLICE=$(SIGNOFF_OUT)/avc_slice_pwr1 POWER_RECORD_TOP=$(SIGNOFF_OUT)/avc_top_pwr1 POWER_RECORD_SLICE_CONFIG=signoff/avc_slice_pwr1.toml POWER_RECORD_TOP_CONFIG=signoff/avc_top_pwr1.toml POWER_RECORD_RST=$(SIGNOFF_OUT)/power_release12.rst POWER_RECORD_JSON=$(SIGNOFF_OUT)/power_release12.json" \
+	"power by part|$(MAKE) power-release12 power-compare-selftest POWER_RELEASE12_SLICE=$(SIGNOFF_OUT)/avc_slice_pwr1 POWER_RELEASE12_TOP=$(SIGNOFF_OUT)/avc_top_pwr1 POWER_RELEASE12_OUT=$(SIGNOFF_OUT)" \
 	"hand-off views|$(MAKE) pwr1-handoff pwr1-handoff-selftest pwr1-handoff-sdc-check pwr1-handoff-sdc-selftest"
 endif
 

@@ -197,3 +197,22 @@ TARGETS += slice-pwr1-synth slice-pwr1-floorplan slice-pwr1-pdn slice-pwr1-scan-
 	slice-pwr1-scan-stitch slice-pwr1-place slice-pwr1-cts slice-pwr1-global-route \
 	slice-pwr1-detail-route slice-pwr1-final slice-pwr1-memory-clocks slice-pwr1-gds slice-pwr1-image \
 	slice-pwr1-check slice-pwr1-lef slice-pwr1-views slice-pwr1-lef-check slice-pwr1-lef-check-selftest
+
+# Enable paths of the clock gates, on the sign-off run's routed netlist and parasitics:
+# the memory gates beside the paths into the memories' ce_in (report only)
+SLICE_PWR1_SIGNOFF_OUT ?= $(BUILD)/signoff/avc_slice_pwr1
+SLICE_PWR1_CHECKS := $(SLICE_PWR1_BUILD)/checks
+
+.PHONY: slice-pwr1-gate-paths
+slice-pwr1-gate-paths:
+	@for corner in SS FF; do \
+		echo "slice pwr1: clock gate enable paths at $$corner"; \
+		mkdir -p $(SLICE_PWR1_CHECKS); \
+		FLAT_OUT=$(SLICE_PWR1_CHECKS)/gate_enable_$$corner.txt FLAT_CORNER=$$corner TIMING_THREADS=$(SLICE_PWR1_THREADS) \
+			GATE_NETLIST=$(SLICE_PWR1_SIGNOFF_OUT)/layout/final.v GATE_SPEF=$(SLICE_PWR1_SIGNOFF_OUT)/parasitics/$$corner.spef \
+			$(call PNR_SCRIPT,$(SLICE_PWR1_THREADS)) scripts/gate_enable_paths.tcl > $(SLICE_PWR1_CHECKS)/gate_enable_$$corner.log 2>&1 || \
+			{ tail -n 5 $(SLICE_PWR1_CHECKS)/gate_enable_$$corner.log; exit 1; }; \
+		grep "^memory" $(SLICE_PWR1_CHECKS)/gate_enable_$$corner.txt | tr '\t' ' '; \
+	done
+
+TARGETS += slice-pwr1-gate-paths

@@ -54,19 +54,38 @@ $(PWR1_TOP_BUILD)/final/avc_top.gds: $(call pwr1_top_stamps,scripts/stream_gds.p
 		--allow-empty fakeram_256x128 --out $@ > $(PWR1_TOP_BUILD)/logs/7_gds.log 2>&1 || \
 		{ cat $(PWR1_TOP_BUILD)/logs/7_gds.log; exit 1; }
 
-# The routed top against release 1.1's: netlist and DEF equal unless the repair stage
-# changed cells
-.PHONY: top-pwr1-repair top-pwr1-final top-pwr1-gds top-pwr1-compare
+# The routed top against release 1.1's: with nothing to repair, the DEF and the netlist must
+# equal release 1.1's byte for byte. The sign-off command's frozen check refuses a start that
+# equals the final layout, so this comparison stands in for it then.
+PWR1_COMPARE_START ?= $(ECO_BUILD)/final
+PWR1_COMPARE_FINAL ?= $(PWR1_TOP_BUILD)/final
+.PHONY: top-pwr1-repair top-pwr1-final top-pwr1-gds top-pwr1-compare top-pwr1-compare-selftest
 top-pwr1-repair: $(PWR1_TOP_BUILD)/5_repair.odb
 top-pwr1-final: $(PWR1_TOP_FINAL)
 top-pwr1-gds: $(PWR1_TOP_BUILD)/final/avc_top.gds
-top-pwr1-compare: $(PWR1_TOP_FINAL)
-	@for file in avc_top.def avc_top.v; do \
-		if cmp -s $(ECO_BUILD)/final/$$file $(PWR1_TOP_BUILD)/final/$$file; then \
-			echo "avc_top pwr1: $$file equals release 1.1's"; \
+top-pwr1-compare:
+	@failed=0; \
+	for file in avc_top.def avc_top.v; do \
+		if cmp -s $(PWR1_COMPARE_START)/$$file $(PWR1_COMPARE_FINAL)/$$file; then \
+			echo "avc_top pwr1: $$file equals release 1.1's: no cell added, moved or removed, no net rerouted"; \
 		else \
-			echo "avc_top pwr1: $$file differs from release 1.1's"; \
+			echo "avc_top pwr1: $$file differs from release 1.1's"; failed=1; \
 		fi; \
-	done
+	done; \
+	test $$failed -eq 0
 
-TARGETS += top-pwr1-repair top-pwr1-final top-pwr1-gds top-pwr1-compare
+# Bad input: a copy of the final layout with one component moved by one site
+PWR1_COMPARE_CASE := $(PWR1_TOP_BUILD)/compare_selftest
+top-pwr1-compare-selftest: $(PWR1_TOP_FINAL)
+	@rm -rf $(PWR1_COMPARE_CASE) && mkdir -p $(PWR1_COMPARE_CASE)
+	@cp $(PWR1_TOP_BUILD)/final/avc_top.v $(PWR1_COMPARE_CASE)/
+	@python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+		moved = re.sub(r'PLACED \( (\d+) ', lambda m: 'PLACED ( %d ' % (int(m.group(1)) + 54), text, count=1); \
+		assert moved != text; open(sys.argv[2], 'w').write(moved)" \
+		$(PWR1_TOP_BUILD)/final/avc_top.def $(PWR1_COMPARE_CASE)/avc_top.def
+	@if $(MAKE) --no-print-directory top-pwr1-compare PWR1_COMPARE_FINAL=$(PWR1_COMPARE_CASE) > $(PWR1_COMPARE_CASE)/check.log 2>&1; then \
+		echo "selftest: FAIL, a moved cell passed the comparison"; exit 1; fi
+	@grep -q "avc_top.def differs" $(PWR1_COMPARE_CASE)/check.log || { cat $(PWR1_COMPARE_CASE)/check.log; exit 1; }
+	@echo "selftest: the comparison fails on a DEF with one cell moved by one site"
+
+TARGETS += top-pwr1-repair top-pwr1-final top-pwr1-gds top-pwr1-compare top-pwr1-compare-selftest
