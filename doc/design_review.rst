@@ -254,7 +254,7 @@ of the release 1.1 slice. The plan was fixed as the table states.
        walk, sequencer busy, queue candidate, retry waiting), settled early
        in the cycle, and covers every access. ``ce`` stays on ``ce_in``.
      - The slice's sign-off timing with the gates placed (the enable paths
-       in runs/power_release12.rst), and ``make pwr1-memory-gates``, in
+       in runs/release12.rst), and ``make pwr1-memory-gates``, in
        which every access kind of the testbench's runs meets a gated memory
        with its clock enabled (``make pwr1-memory-gates-selftest`` fails an
        enable without the sequencer's term)
@@ -282,7 +282,7 @@ of the release 1.1 slice. The plan was fixed as the table states.
        changes nothing the ports show.
      - The mutant check of ``avc_slice-pwr1`` at the release bars with the
        locked testbench, and the list of new enables and the mutants drawn
-       on them in runs/power_release12.rst
+       on them in runs/release12.rst
    * - P4
      - The power target rested on the memory model, which charges its clock
        pin at every edge whether ``ce_in`` is high or not. Gating the
@@ -294,4 +294,4 @@ of the release 1.1 slice. The plan was fixed as the table states.
        memory model's power and the gates' share of it are reported on
        their own lines as the model's figures.
      - The goals of ``avc_slice-pwr1`` and ``avc_top-pwr1``, and the
-       before-and-after table by part in runs/power_release12.rst
+       before-and-after table by part in runs/release12.rst

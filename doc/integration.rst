@@ -10,6 +10,40 @@ on the north. It also carries the memory controller's 576-bit read-return
 bus from south to north. The ports and their behaviour are given in the
 interface specification.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the slice's power and keeps the block's abstract. The
+outline, ports, pins, pin order, bump pads and the top's own cells and
+wires are release 1.1's, and the slice's LEF is release 1.0's byte for
+byte. What changes for the chip is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.2 against release 1.1
+   * - Liberty and power
+     - New slice and top timing views. The block draws 167.05 mW on the
+       workload instead of 222.83 mW. Most of the saving rests on the
+       memory model, which charges its clock pin at every edge, while a
+       compiled memory draws most of its energy on enabled cycles. Keep
+       the power feed sized for release 1.1's figure until the memories'
+       real power with a gated clock is known.
+   * - Clocks
+     - The slice's register clock arrives at 170.0 ps at SS and 104.0 ps at
+       FF (release 1.1: 168.2 and 102.9 ps). Skew across levels is 52.8 ps
+       at SS and 28.7 ps at FF, and the block's clock latency at its pin
+       is unchanged.
+   * - Scan
+     - Release 1.1's scan table stands. During shift every clock gate is
+       open, so the memories are clocked and lose their contents.
+   * - Views
+     - ``make pwr1-handoff`` writes the package of release 1.2 in
+       ``build/handoff_pwr1``. Its slice folder holds the release 1.2
+       slice.
+
 Release 1.1
 -----------
 

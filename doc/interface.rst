@@ -751,3 +751,13 @@ The slice starts with 8 response credits per channel and 2 miss credits,
 and the top starts with no queue credits. After its walk the slice returns
 its 16 queue credits, at most two a cycle, and then one for each request
 that leaves its queue.
+
+From release 1.2 the slice gates the clocks of its memories and of its
+internal data registers (specification, section Slice clock gating from
+release 1.2). No port, register or timing of this specification changes:
+every slice output is driven by the same registers as in release 1.1, none
+of them behind a new gate, and ``out_rsp`` still changes in cycles without
+``out_valid`` as it did before. The slice's pins, pin order and outline are
+those of release 1.0. During scan shift every gate is open, so the memories
+are clocked at the shift clock and their contents are lost, as in earlier
+releases.

@@ -1,6 +1,60 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the slice's power. Each SRAM wrapper gates its
+macro's clock, and the data registers of the lane pipeline and of the
+install operands load behind clock gates, with enables formed from
+register outputs and from the stages' valid signals. No port, register or
+timing of the interface specification changes. The slice is hardened again
+inside release 1.0's abstract, and release 1.1's routed top takes it in
+all eight places without a change of its own cells or wires
+(runs/release12.rst).
+
+Release 1.2 is not signed off, and no commit is named as its release. The
+slice's whole sign-off run says SIGNOFF PASS. The top's passes every check
+but ``frozen``, which the sign-off command cannot run when the final layout
+equals its start, and the two goals that it measures. These stand in
+signoff/pending with the reason, and a byte comparison of the top's DEF and
+netlist with release 1.1's stands in for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.2
+   * - Power
+     - Slice 18.79 mW on the workload, 3.88 mW outside the memories
+       (release 1.1: 25.76 and 4.41 mW); top 167.05 mW (222.83 mW). Of the
+       slice's 6.97 mW saving, 6.45 mW is the memory model's clock pin,
+       which the model charges at every edge; it is the model's figure,
+       and the 4 mW estimate of a memory does not move.
+   * - Layout
+     - Slice LEF equal to release 1.0's; 27,017 cells; the top's DEF and
+       netlist equal release 1.1's, GDS with the new slice
+   * - Scan
+     - Chain lengths and polarity unchanged; release 1.1's scan table
+       stands. The memories are clocked during shift and lose their
+       contents, as before.
+   * - Timing
+     - Slice setup +26.5 ps and hold +8.0 ps; top +37.5 and +6.1 ps; flat
+       setup +31.1 ps and hold +6.3 ps; closest slice budget +13.3 ps; skew
+       across levels 52.8 ps at SS
+   * - Views
+     - ``make pwr1-handoff`` writes the package of release 1.2 in
+       build/handoff_pwr1, with new slice Liberty and power and the
+       unchanged abstract
+   * - Open
+     - The top's frozen check and goals ``cells_moved`` and
+       ``nets_rerouted`` (the command's); the clock tree for power, not
+       reached; slice mutants 15, 22 and 30 and top mutant 15; the
+       testbench's apb_reset race (runs/release12.rst)
+   * - Not checked
+     - As for release 1.1, and a memory's real power with its clock gated
+
 Release 1.1
 -----------
 

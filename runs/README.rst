@@ -7,7 +7,8 @@ and 27 ps uncertainty. Hold is at FF after the clock tree and at SS before
 it, where clocks are still ideal. Area is the standard-cell area without
 fill, taps and macros. Each run that decided something has its record in
 this folder, in the slice layout runs, the top layout runs, the sign-off runs,
-and the row update paths and IR drop, and the release 1.1 ECO runs. The file signoff.csv holds the main figures
+and the row update paths and IR drop, the release 1.1 ECO runs, the power by part of release 1.1
+(power_record.rst) and the release 1.2 runs (release12.rst). The file signoff.csv holds the main figures
 of the last recorded whole sign-off run of each level; those of release 1.1's top (``avc_top-eco1``)
 come from two recorded runs of some checks each; the release run's record check found every
 figure that it records among them (the release 1.1 ECO runs). It is written by the sign-off command
@@ -39,6 +40,8 @@ smallest timing margins and their paths are in the margins record.
    "T19", "top", "GDS", "+51.1", "0", "+9.5", "0", "0", "4,259", "slice clock delays priced apart; skew across levels 61 ps, flat timing met"
    "ECO1", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,261", "release 1.1 as an ECO of T19: 49 cells added, 0 moved; slice budget of inject_cfg[6] at u_slice1 0.0 ps"
    "ECO2", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,261", "launch register of inject_cfg[6] swapped to LVT in place: that budget +27.9 ps"
+   "PWR1", "slice", "GDS", "+23.1", "0", "+8.2", "0", "0", "4,422", "release 1.2 slice: memory and data register gates, memory gates where S15's memory buffers were; 3.88 mW outside the memories"
+   "PWR1-T", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,263", "release 1.1's top with the PWR1 views: nothing to repair, DEF and netlist equal to ECO2's"
 
 RTL freeze
 ----------

@@ -1,0 +1,218 @@
+Release 1.2 runs
+================
+
+Release 1.2 lowers the slice's power and leaves its function, its abstract and release 1.1's top
+as they are. The release 1.1 record (power by part) showed where the power goes: 12 mW of the
+slice's 25.76 mW is the fixed memory estimate, 8.88 mW is the memory model's clock pin, which
+takes every edge, and the slice's own cells draw 4.41 mW, 2.37 mW of it in flip-flops. 379 data
+flops of the lane pipeline and the install operands take every clock edge although their stage
+is valid in a quarter of the cycles or fewer. The patch set pwr1/rtl.patch therefore gates each
+memory's clock and those data registers (specification, section Slice clock gating from release
+1.2), and the slice is hardened again in its own build folder.
+
+The runs below were made on 2026-12-23 in the working checkout, on commits 2f94333 (RTL) to
+e78cddd (records), with the release 1.1 build folder of this machine. A clean clone of 255222a
+with an empty build folder rebuilt the layouts (section Rebuild of release 1.0 and 1.1). No
+clean-clone ``make signoff`` of release 1.2 was run, because the top's sign-off run cannot end in
+SIGNOFF PASS while its frozen check cannot run (section Top).
+
+.. csv-table:: Layout runs
+   :header-rows: 1
+
+   "run", "level", "stage reached", "WNS ps", "TNS ps", "hold ps", "overflow", "DRC", "area um2", "what it decided"
+   "PWR1", "slice", "GDS", "+23.1", "0", "+8.2", "0", "0", "4,422", "memory gates where S15's memory buffers were, sized to their arrival; S15's clock tree settings"
+   "PWR1-T", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,263", "release 1.1's top with the PWR1 views: nothing to repair, DEF and netlist equal to ECO2's"
+
+Slice
+-----
+
+The flow is mk/slice_pwr1.mk. Synthesis uses release 1.0's settings on the patched RTL (23,071
+cells against 23,783). The floorplan is release 1.0's script, with the core held at release 1.0's
+127.008 by 127.440 um. Without that, the smaller netlist snapped the core one width step
+(0.432 um) narrower, which moved the east pins and changed the LEF. The grid, scan, placement and
+routing stages are release 1.0's scripts. The clock-tree stage (flow/avc_slice_pwr1/cts.tcl) takes
+each memory's clock gate off the clock net before the tree is built, then hangs it on the net that
+fed release 1.0's memory buffer (``clknet_leaf_8_clk``), places it there and picks the gate size
+nearest release 1.0's arrival. An ICGx1 put the macro clock about 140 ps late, because the macro's
+clock pin is 25 fF.
+
+.. csv-table:: Memory clocks at final, early rise arrival (reports/final_memory_clocks.rpt)
+   :header-rows: 1
+
+   "memory", "gate cell", "SS ps", "FF ps", "S15 SS ps", "S15 FF ps"
+   "u_tag_ram", "ICGx3_ASAP7_75t_L", "180.1", "106.6", "178.9", "106.3"
+   "u_data_ram0", "ICGx4_ASAP7_75t_R", "191.3", "112.1", "181.1", "108.4"
+   "u_data_ram1", "ICGx3_ASAP7_75t_L", "181.9", "109.0", "181.4", "108.8"
+
+Each memory clock pin is driven by its own gate, whose clock comes from the register tree. The
+data0 gate was chosen on the placement estimate and lands 10 ps later than release 1.0's buffer at
+SS, which the slack check passes.
+
+The tree for power (item 3 of the change) was not reached. With release 1.0's buffer list the tree
+has 336 buffers against 331, one level deeper, because the registers of the new gates spread over
+about 55 um, and 22% more clock wire. Four trees were tried at the clock-tree stage and judged by
+an estimate of the tree's power at a uniform activity. Leaf buffers from BUFx2 up (5.11 mW against
+5.71 mW for release 1.0's list) and a list of BUFx4, x6f, x8 and x12f (5.22 mW) overflowed global
+route by 3 and 5 edges, over the 2 that release 1.0's routing stage allows. A load ratio of 1.0
+(5.11 mW) gave 28 ps of tree skew, over the 25 ps limit. Sink clusters of 32 (4.90 mW) made the
+insertion delay about 12 ps later than the top was balanced for. The slice met its power target
+without them, so release 1.0's settings stand. Downsizing the leaf buffers after the tree, where
+slack allows, was not tried.
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/avc_slice_pwr1.toml --record`` said **SIGNOFF PASS** with 29 checks
+passed (lock compared, frozen against S15's DEF on ports, pins, pin order and outline, goals 2 of
+2), and wrote the 23 figures of ``avc_slice-pwr1`` to runs/signoff.csv. ``make
+slice-pwr1-lef-check`` finds the LEF equal to release 1.0's byte for byte.
+
+.. csv-table:: Slice, release 1.1 (avc_slice, its release run) and release 1.2 (avc_slice-pwr1)
+   :header-rows: 1
+
+   "figure", "release 1.1", "release 1.2"
+   "setup, SS", "+28.5 ps", "+26.5 ps"
+   "hold, FF", "+9.5 ps", "+8.0 ps"
+   "register clock arrival, SS / FF", "168.2 / 102.9 ps", "170.0 / 104.0 ps"
+   "clock skew", "22.9 ps", "23.1 ps"
+   "placed cells, area", "27,750, 4,463.0 um2", "27,017, 4,422.4 um2"
+   "utilization", "54.13%", "53.88%"
+   "IR drop", "0.371%", "0.238%"
+   "power on the workload", "25.76 mW", "18.79 mW"
+   "power outside the memories (goal at most 3.97 mW)", "4.41 mW", "3.88 mW"
+   "mutants, all and control", "26 of 30, 19 of 20", "27 of 30, 19 of 20"
+   "lines, branches", "100%, 99.2%", "100%, 99.2%"
+
+Enable paths of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make slice-pwr1-gate-paths`` times the enables on the sign-off run's netlist and SS parasitics.
+The memory gates' enables from registers have over 280 ps of setup slack. Their least slack is on
+the reset term, from the ``rst_n`` port with its budget, and it is still +50.9 ps. The plan's
+-10 ps (design review, P1) belonged to an enable from ``ce``, which stays on ``ce_in`` only.
+
+.. csv-table:: Setup slack at SS, ps
+   :header-rows: 1
+
+   "memory", "gate enable, worst", "from registers", "macro ce_in"
+   "u_tag_ram", "+50.9 (rst_n)", "+285.2", "+153.4"
+   "u_data_ram0", "+62.3 (rst_n)", "+296.7", "+98.7"
+   "u_data_ram1", "+74.0 (rst_n)", "+308.3", "+116.5"
+
+The data gates' enables have +79.8 ps (``u_l2_gate``) to +154.3 ps (``u_lane0_gate``), each worst
+from ``rst_n`` as well.
+
+Memory gates under the testbench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make pwr1-memory-gates`` runs the twelve runs of the top-level testbench in the simulator with a
+monitor bound into every slice. No access found its memory's clock gated, and every kind of access
+met a gated memory: 30,720 initialization writes, 112,640 walk reads and as many walk writes, 4,099
+read-modify-write reads, 4,095 writes, 8,058 data memory accesses of the sequencer, 53,422
+lookups and 40 retries. Over all runs the tag memory's clock ran in 33.6% of the cycles and the
+data memories' in 12.5%. In the workload run the figures were 31.0% and 25.4%. The self-test drops
+the sequencer's term from the tag memory's enable, and the check fails.
+
+The run apb_reset fails in the four-state simulator on release 1.1's RTL as on release 1.2's, and
+passes in Verilator, as the sign-off command runs it. The testbench releases ``apb_presetn`` in
+the same time step as an ``apb_pclk`` edge, and the two simulators order that race differently.
+The traffic then runs one APB cycle later, and the check of an accepted request in the first core
+cycle after the reset lands in a cycle where the ingress is full. With bench seed 17 the check
+fails in Verilator too. This is a fault of the locked testbench, listed in the README, and no RTL
+change answers it. The memory gate check lists the testbench's verdict of each run and does not
+judge it.
+
+Mutants on the new enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new enables are ``tag_clock_enable``, ``data_clock_enable`` and ``lookup_pending`` in
+``avc_slice``, the memory gates' ``clock_enable``, and the enables of ``u_queue.u_lane0_gate``,
+``u_lane1_gate``, ``u_issue.u_lane_gate``, ``u_lookup.u_l1_gate``, ``u_l2_gate`` and
+``u_rmw.u_install_gate``. The slice's default draw placed no mutant on them. The top's run drew
+mutant 18, ``lookup_pending`` of ``u_slice2`` stuck at 0, which the latency run catches. A second
+draw of the slice (``--seed 2``) drew mutant 10, the data0 gate's clock inverted at the macro,
+which the shootdown run catches. No draw held an enable at 1.
+
+The slice's survivors in the default draw are 15 (``u_merge.installable[0]`` stuck at 0, the
+install order of waiting fills, release 1.1's survivor 15 again), 22 (``u_merge.fill_hit[1]``
+stuck at 0 in the drop of an entry's error) and 30 (``u_errors.way[1]`` stuck at 1 in the stuck
+bit of data memory 1), and 99 in control. 22 and 30 are new in this draw, are not on a changed
+line, and the locked testbench does not catch them. The second draw caught 21 of 30 on release
+1.2's slice, and the same draw on release 1.1's slice caught 21 of 30 too, so the weakness is the
+testbench's and not the change's.
+
+Top
+---
+
+The top's stage (flow/avc_top/pwr1_repair.tcl) times release 1.1's repaired database on its
+extracted wires with the new slice views: setup +28.2 ps at SS and hold +9.5 ps at FF, both on
+top-level paths, so nothing is repaired. Fill and the final database follow as in release 1.1,
+and the DEF and netlist equal release 1.1's byte for byte (``make top-pwr1-compare``). Only the
+GDS differs, with the new slice merged in all eight places.
+
+``signoff run signoff/avc_top_pwr1.toml --record`` passed 28 checks (levels with the slice's run,
+DRC on 370 of 1,848 windows, power, IR, slack, mutants 29 of 30 and 20 of 20) and wrote the
+figures of ``avc_top-pwr1``. Its frozen check stopped at once::
+
+    ERROR frozen       0 of 1 items passed, 44 s
+            error run: frozen.start is the final layout itself
+
+The command refuses a start whose content equals the final layout's, and a copy of the DEF under
+another path gives the same error. The goals ``cells_moved`` and ``nets_rerouted`` then have no
+figure. The three items stand in signoff/pending as the command's, and ``make top-pwr1-compare``
+stands in for them: equal files mean that no cell was added, moved or removed and no net was
+rerouted. Its self-test moves one cell by one site in a copy, and the comparison fails. The power
+goal passed at 167.05 mW (at most 219.3 mW). So the top is not signed off: at ``--release`` an open
+item fails.
+
+.. csv-table:: Top, release 1.1 (avc_top-eco1) and release 1.2 (avc_top-pwr1)
+   :header-rows: 1
+
+   "figure", "release 1.1", "release 1.2"
+   "setup, SS", "+37.5 ps", "+37.5 ps"
+   "hold, FF", "+6.1 ps", "+6.1 ps"
+   "flat timing, setup SS / hold FF", "+21.4 / +6.3 ps", "+31.1 / +6.3 ps"
+   "closest slice budget", "+11.5 ps, hold, miss_entry[4] at u_slice4", "+13.3 ps, hold, miss_key[22] at u_slice4"
+   "inject_cfg[6] budget at u_slice1", "+27.9 ps", "+34.5 ps"
+   "worst setup budget", "", "+28.8 ps, fill_data[42] at u_slice6"
+   "clock skew across levels, SS / FF", "57.2 / 30.4 ps", "52.8 / 28.7 ps"
+   "IR drop", "1.130%", "0.825%"
+   "power on the workload", "222.83 mW", "167.05 mW"
+
+The hold margins at FF are the top's own (the pass-through input row at ``pass_in[528]``), as in
+release 1.1. The flat hold into the slices' inputs is at least 58.8 ps and out of their outputs
+28.7 ps (``u_slice4``).
+
+Power by part
+-------------
+
+The tables come from ``make power-release12`` on the two sign-off runs above, compared with
+release 1.1's record. The memory model's line is the model's figure: it charges 1.345 pJ at
+every edge of its clock pin, so the gates take 6.39 mW off it, while the 4 mW estimate of each
+memory does not move. The target is the power outside the memories. At the top, the line of that name counts the power
+outside the slices, which are its macros, so it is the top's own cells.
+
+.. include:: power_compare12.rst
+
+Project checks
+--------------
+
+All ran in the working checkout on the sign-off outputs above and passed: slice budgets in all
+eight placements, flat timing in both modes with pass-through at two cycles on all 576 bits,
+clock skew, design targets (slice utilization 53.88%, SLVT 1.9% in the slice and 5.5% at the
+top), scan shift of the slice (chains of 1,392 and 1,393 flops) and of the top through all ten
+chains against release 1.1's table, with its self-test, and the four-state reset on the patched
+RTL and on the routed top with the release 1.2 slice, ID 0x41564302, with its self-test. The
+hand-off of release 1.2 is in section Hand-off.
+
+Rebuild of release 1.0 and 1.1
+------------------------------
+
+A clean clone of 255222a with an empty build folder ran ``make slice-gds top-gds eco-gds
+rebuild-digests`` and the release 1.2 layouts in 12 minutes. The routed DEFs and netlists of
+S15, T19 and release 1.1's ECO equal the files of release 1.1's release run
+(runs/release11_routed.sha256, the digests of that run), so the release 1.2 files change nothing
+that those builds read. The digest check's self-test adds a line to a copy of the ECO's DEF, and
+the check fails. The release 1.2 slice's DEF (digest 07ca3fac23c08d34), netlist (2936e9e6fd53abc6)
+and LEF came out equal to the working checkout's, the LEF check and its self-test passed, and the
+top's DEF and netlist equal release 1.1's there too.

@@ -8,6 +8,80 @@ three 256x128 SRAMs each) in four mirrored pairs around a spine, under the top `
 
 ![The routed top: eight slices in four mirrored pairs around the spine](doc/images/avc_top_routed.png)
 
+## Release 1.2
+
+Release 1.2 lowers the slice's power without changing what any port or register shows. Each SRAM
+wrapper gates its macro's clock on an enable formed from register outputs, and the data registers
+of the lane pipeline and of the install operands load behind clock gates on their stages' valid
+(specification, section Slice clock gating from release 1.2). The changes are patches in pwr1/ that
+make applies, after release 1.1's, to a copy of the frozen sources. The slice is hardened again in
+build/avc_slice_pwr1 with release 1.0's floorplan, memory places, pin plan and grid and its own
+clock-tree stage, and its LEF equals release 1.0's. Release 1.1's routed top takes it in all eight
+places with nothing to repair, so the top's DEF and netlist are release 1.1's. The runs are in
+runs/release12.rst, and the power by part in runs/power_record.rst (release 1.1) and
+runs/release12.rst (both).
+
+![The routed release 1.2 slice](doc/images/avc_slice_pwr1_routed.png)
+
+On the workload the slice draws 18.79 mW, of which 3.88 mW is outside the memories (target at most
+3.97 mW, release 1.1 4.41 mW), and the top draws 167.05 mW (at most 219.3 mW). Most of the drop is
+the memory model's, 6.45 mW a slice: the model charges 1.345 pJ at every edge of its clock pin, and
+the gates stop that pin in about two thirds of the cycles, while the 4 mW estimate of a memory does
+not move. The slice's own cells save 0.52 mW, 0.49 mW of it in flip-flops.
+
+**Release 1.2 is not signed off.** The slice's whole sign-off run (`avc_slice-pwr1`) says **SIGNOFF
+PASS** with 29 checks, among them `frozen` against release 1.0's slice and its power goal. The top's
+whole run (`avc_top-pwr1`) passes 28 checks, but its frozen check cannot run: the command stops with
+"frozen.start is the final layout itself", because the top's DEF equals release 1.1's routed DEF
+byte for byte. The goals `cells_moved` and `nets_rerouted` are then not measured. These three items
+stand in signoff/pending as the command's ('tool:'), and `make top-pwr1-compare` stands in for them
+(DEF and netlist equal, so no cell added, moved or removed and no net rerouted; its self-test fails a
+DEF with one cell moved). At `--release` an open item fails, so no `make signoff` of release 1.2 can
+pass every part while the command refuses that comparison, and no commit is named as release 1.2.
+The runs were made in the working checkout (runs/release12.rst), and a clean clone with an empty
+build folder rebuilt S15, T19 and release 1.1's ECO with the routed files of release 1.1's release
+run and the release 1.2 slice and top byte for byte as the working checkout's.
+
+**Passed in those runs:** every other check of the sign-off command at both levels, flat timing
+across both levels, the slice budgets in all eight placements, clock skew across levels, the design
+targets, scan shift of the slice and of the top's ten chains against release 1.1's table (the gates
+add no flop), the four-state reset check on the patched RTL and on the routed top with ID
+0x41564302, the memory gate check (`make pwr1-memory-gates`: every access kind of the testbench's
+runs met a gated memory with its clock enabled), the enable paths of the gates (`make
+slice-pwr1-gate-paths`, least +50.9 ps at SS) and the hand-off package of release 1.2 (`make
+pwr1-handoff`) with its checks.
+
+**Open:** the top's frozen check and its two goals, as above; the clock tree for power of the
+change, which four trees at the clock-tree stage did not reach within release 1.0's routing and skew
+settings, so the tree keeps release 1.0's settings (runs/release12.rst); the slice's mutants 15, 22
+and 30 and the top's 15 of these draws, which the locked testbench does not catch (a second draw of
+the slice catches 21 of 30 on release 1.2 and on release 1.1 alike); a fault of the locked testbench,
+whose apb_reset run releases `apb_presetn` on an `apb_pclk` edge, so that it fails in the four-state
+simulator and in Verilator with bench seed 17 (runs/release12.rst); the hand-off SDC offsets of
+release 1.1, which stand. **Not checked by any run:** as for release 1.1, and the memory's real power
+under clock gating, which the 4 mW estimate stands for.
+
+| target | specification | release 1.2 | source | release 1.1 |
+|---|---|---|---|---|
+| slice power outside the memories | at most 3.97 mW | 3.88 mW | slice run, goals | 4.41 mW |
+| slice power on the workload | reported | 18.79 mW, memory model 2.90 mW | slice run | 25.76 mW, 9.35 mW |
+| top power on the workload | at most 219.3 mW | 167.05 mW | top run, goals | 222.83 mW |
+| clock at SS, slice | 909 ps | setup +26.5 ps, hold at FF +8.0 ps | slice run | +28.5 ps, +9.5 ps |
+| clock at SS, top | 909 ps | setup +37.5 ps, hold at FF +6.1 ps | top run | same |
+| flat timing | setup and hold met | setup +31.1 ps at SS, hold +6.3 ps at FF | `make pwr1-flat-timing` | setup +21.4 ps |
+| slice port budgets | met in all eight placements | closest +13.3 ps (hold, miss_key at u_slice4) | `make pwr1-slice-budgets` | +11.5 ps |
+| clock skew across levels | 100 ps | 52.8 ps at SS, 28.7 ps at FF | `make pwr1-clock-skew` | 57.2, 30.4 ps |
+| IR drop | 0.5% slice, 2.5% top | 0.238%, 0.825% | slice run, top run | 0.371%, 1.130% |
+| slice abstract | release 1.0's LEF, pins, pin order and outline | LEF equal byte for byte, frozen passes | `make slice-pwr1-lef-check`, slice run | |
+| top | no cell moved, clock tree kept, at most 565 nets rerouted | DEF and netlist equal to release 1.1's; the command's frozen check does not run | `make top-pwr1-compare` | |
+| slice utilization | 53% | 53.88% routed | `make pwr1-design-targets` | 54.13% |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice run, top run | slice 26 of 30 |
+| coverage | 90% of lines and branches | 100% lines, branches 99.2% and 99.3% | slice run, top run | same |
+
+Throughput (2.000 a cycle), hit latency (9 cycles), shootdown (529 cycles), pass-through (2 stages
+on all 576 bits), SLVT share (1.9% and 5.5%) and the counter hold latency (45 edges) are release
+1.1's figures again, measured in the same runs.
+
 ## Release 1.1
 
 Release 1.1 adds the counter hold (`CTRL[1]`, `COUNT_HOLD`) and reads 0x41564302 from `ID`. It is
@@ -37,7 +111,7 @@ timing across both levels, the slice port budgets in all eight placements (judge
 extracted wires before its sign-off run and again after it), clock skew across levels, the design
 targets, scan shift through all ten chains against release 1.1's scan table, the four-state reset
 check on the patched RTL and on the ECO's routed netlist with ID 0x41564302, and the hand-off
-package of release 1.1 (`make eco-handoff`) with its checks. signoff/pending is empty.
+package of release 1.1 (`make eco-handoff`) with its checks. signoff/pending held no row for release 1.1.
 
 **Open:** mutants that the design benches do not catch: the slice's 15, 23, 24 and 28, as in
 release 1.0 below, and mutant 13 of the ECO's draw (one bit of `op_tag` in u_slice1 inverted on a
@@ -61,7 +135,7 @@ the routed runs S15 (slice) and T19 (top). The release notes are in doc/release_
 30 with the level check), the outline goals of the lock, flat timing across both levels,
 the slice port budgets in all eight placements, clock skew across levels, the design targets, scan
 shift through all ten chains, the four-state reset check on RTL and netlist, and the hand-off
-package with its checks. signoff/pending is empty, so no item is pending.
+package with its checks. signoff/pending held no row, so no item was pending.
 
 **Open:** mutants that the top-level bench does not catch, slice 15, 23, 24 and 28 (the slice testbench catches 28; runs/signoff_runs.rst, section "Slice mutant 28 at the slice's ports") and top 12 and 21 (both levels pass
 their bars, slice 26 of 30 and top 28 of 30; runs/signoff_runs.rst gives the reason for each); the
@@ -108,12 +182,16 @@ is the top-level testbench of release 1.1 as the ECO run ran it. The last column
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels and on release 1.1's top, the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks |
+| `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels, on release 1.1's top and on both levels of release 1.2, the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks |
 | `make bench` | every run of the top-level testbench in Verilator, as the sign-off command runs them; `BENCH_JSON=designs/avc_top_eco1.json` runs release 1.1's patched bench after `make eco-src` |
 | `make bench-slice` | the runs of the slice's own testbench |
 | `make slice-place`, `make top-place` | synthesis to placement of one level |
 | `make slice-gds`, `make top-gds` | the routed level and its GDS |
-| `make signoff` | the release run of release 1.1: the slice and release 1.0's top from the RTL to GDS, the ECO on that top to GDS, the ECO's slice budgets on its extracted wires, a whole sign-off run at the release bars on the slice and on the ECO's top, the project's own checks on the ECO's top (flat timing, slice budgets, skew, design targets, scan shift, four-state reset) and its hand-off with the checks; `SIGNOFF_RELEASE_1_0=1` adds release 1.0's top sign-off and checks; `SIGNOFF_BARS=--record` runs the levels without the release bars and renews runs/signoff.csv |
+| `make signoff` | the release run of release 1.2: release 1.0's slice and top and release 1.1's ECO to GDS, held to the routed files of release 1.1's release run (`make rebuild-digests`), the release 1.2 slice to GDS with its LEF check, the memory gate check, a whole sign-off run at the release bars on the release 1.2 slice and top, the project's own checks on that top, the power record by part and the hand-off with its checks; `SIGNOFF_RELEASE=1.1` runs release 1.1's release run instead, and `SIGNOFF_RELEASE_1_0=1` adds release 1.0's top sign-off and checks to either; `SIGNOFF_BARS=--record` runs the levels without the release bars and renews runs/signoff.csv |
+| `make slice-pwr1-gds`, `make top-pwr1-gds` | release 1.2: the patched copy of the sources (`make pwr1-src`), the slice in build/avc_slice_pwr1 and the top in build/avc_top_pwr1 to GDS |
+| `make pwr1-flat-timing`, `pwr1-slice-budgets`, `pwr1-clock-skew`, `pwr1-design-targets`, `pwr1-scan-shift`, `pwr1-reset-x-rtl`, `pwr1-reset-x-netlist`, `pwr1-handoff` | the project's checks and the hand-off of release 1.2, from the sign-off outputs of both release 1.2 levels |
+| `make pwr1-memory-gates` | the top-level testbench's runs with a monitor in each slice that fails an access with its memory's clock gated |
+| `make power-record`, `make power-release12` | the power of sign-off runs by part, and release 1.2 against release 1.1 |
 | `make eco-gds` | release 1.1: the patched copy of the sources (`eco/*.patch` on the frozen `rtl/`, `model/` and `tb/`), its synthesis, and the ECO stages on the routed top of release 1.0 (patch, placement, scan, routing, repair, fill) to GDS, each stage saved as a database in build/avc_top_eco |
 | `make eco-flat-timing`, `eco-slice-budgets`, `eco-clock-skew`, `eco-design-targets` | the project's timing and target checks on the ECO's top, from its sign-off outputs |
 | `make eco-scan-shift`, `eco-reset-x-rtl`, `eco-reset-x-netlist` | scan shift through every chain against the release 1.1 scan table, and the four-state reset check with the expected ID 0x41564302; `eco-scan-selftest` and `eco-reset-x-selftest` see them fail on bad inputs |
