@@ -205,6 +205,18 @@ chains against release 1.1's table, with its self-test, and the four-state reset
 RTL and on the routed top with the release 1.2 slice, ID 0x41564302, with its self-test. The
 hand-off of release 1.2 is in section Hand-off.
 
+Hand-off
+--------
+
+``make pwr1-handoff pwr1-handoff-selftest pwr1-handoff-sdc-check pwr1-handoff-sdc-selftest`` built
+the package of release 1.2 in build/handoff_pwr1 in 20 minutes and passed. Its slice folder holds
+the release 1.2 slice (GDS, the LEF equal to release 1.0's, Liberty at SS, TT and FF, netlist,
+SPEF, resolved SDC, port budgets and pin plan), and its top folder the top with the new slice's
+views. The check's self-test rejected all 20 damaged copies. The slice's resolved SDC gives the
+project's slack within 1.0 ps in both modes, where release 1.0's slice differed by 1.07 ps in
+shift mode. The top's differs by 1.06 ps at SS in both modes, as in release 1.1, within the listed
+1.2 ps bound.
+
 Rebuild of release 1.0 and 1.1
 ------------------------------
 

@@ -57,8 +57,9 @@ settings, so the tree keeps release 1.0's settings (runs/release12.rst); the sli
 and 30 and the top's 15 of these draws, which the locked testbench does not catch (a second draw of
 the slice catches 21 of 30 on release 1.2 and on release 1.1 alike); a fault of the locked testbench,
 whose apb_reset run releases `apb_presetn` on an `apb_pclk` edge, so that it fails in the four-state
-simulator and in Verilator with bench seed 17 (runs/release12.rst); the hand-off SDC offsets of
-release 1.1, which stand. **Not checked by any run:** as for release 1.1, and the memory's real power
+simulator and in Verilator with bench seed 17 (runs/release12.rst); the top's hand-off SDC differs
+from the project's constraints by 1.06 ps at SS, as in release 1.1, listed with a 1.2 ps bound (the
+release 1.2 slice's is within 1.0 ps). **Not checked by any run:** as for release 1.1, and the memory's real power
 under clock gating, which the 4 mW estimate stands for.
 
 | target | specification | release 1.2 | source | release 1.1 |
