@@ -12,9 +12,9 @@ memory's clock and those data registers (specification, section Slice clock gati
 
 The runs below were made on 2026-12-23 in the working checkout, on commits 2f94333 (RTL) to
 e78cddd (records), with the release 1.1 build folder of this machine. A clean clone of 255222a
-with an empty build folder rebuilt the layouts (section Rebuild of release 1.0 and 1.1). No
-clean-clone ``make signoff`` of release 1.2 was run, because the top's sign-off run cannot end in
-SIGNOFF PASS while its frozen check cannot run (section Top).
+with an empty build folder rebuilt the layouts (section Rebuild of release 1.0 and 1.1), and one
+``make signoff`` in a clean clone of 50c89f5 ran the release 1.2 release run (section Release
+run). It cannot pass every part while the top's frozen check cannot run (section Top).
 
 .. csv-table:: Layout runs
    :header-rows: 1
@@ -228,3 +228,47 @@ that those builds read. The digest check's self-test adds a line to a copy of th
 the check fails. The release 1.2 slice's DEF (digest 07ca3fac23c08d34), netlist (2936e9e6fd53abc6)
 and LEF came out equal to the working checkout's, the LEF check and its self-test passed, and the
 top's DEF and netlist equal release 1.1's there too.
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit 50c89f5 beside the working checkout, with an empty
+build folder, 8 sign-off jobs and 4 layout threads, started at 03:29. Every part up to the
+four-state reset passed but the top's sign-off run, as its summary shows::
+
+    slice layout       PASS     250 s
+    top layout 1.0     PASS     334 s
+    ECO layout         PASS     310 s
+    rebuilt 1.0 and 1.1 PASS       5 s
+    slice layout 1.2   PASS     211 s
+    memory gates       PASS      23 s
+    slice sign-off 1.2 PASS    1420 s
+    gate paths 1.2     PASS       5 s
+    top layout 1.2     PASS      62 s
+    parasitics 1.2     PASS     380 s
+    budgets first 1.2  PASS      54 s
+    top sign-off 1.2   FAIL    3631 s
+    flat timing        PASS     108 s
+    slice budgets      PASS      65 s
+    clock skew         PASS      56 s
+    design targets     PASS      12 s
+    slice scan shift   PASS       4 s
+    top scan shift     PASS     100 s
+    reset, RTL         PASS       1 s
+    reset, netlist     PASS      28 s
+    power by part      PASS      12 s
+    hand-off views     PASS     879 s
+
+The run took 2 hours 13 minutes and left the clone unchanged, pictures included. Its power
+tables by part equal those above. The release 1.2 slice says SIGNOFF PASS at ``--release`` (30 checks, record 25 of 25). The top
+passed 29 checks at ``--release``, record 25 of 25 with the figures of the working checkout's run
+(setup +37.5 ps, hold +6.1 ps, 167.05 mW), and failed on the open items only::
+
+    ERROR frozen       0 of 1 items passed, 33 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        6 of 8 items passed, 0 s
+    SIGNOFF FAIL avc_top-pwr1 (not signed off): 29 passed; failed: frozen, goals
+
+Every other part of the release run passed, the rebuild of S15, T19 and release 1.1's ECO with
+release 1.1's digests among them. Release 1.2 becomes signed off when the top's frozen check can
+run on a top equal to its start, and then the same run names its commit.
