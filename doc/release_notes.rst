@@ -18,7 +18,10 @@ slice's whole sign-off run says SIGNOFF PASS. The top's passes every check
 but ``frozen``, which the sign-off command cannot run when the final layout
 equals its start, and the two goals that it measures. These stand in
 signoff/pending with the reason, and a byte comparison of the top's DEF and
-netlist with release 1.1's stands in for them.
+netlist with release 1.1's stands in for them. One ``make signoff`` in a
+clean clone of commit 50c89f5 passed every other part, the slice's run at
+``--release`` and the hand-off included (runs/release12.rst, section
+Release run).
 
 .. list-table::
    :header-rows: 1
