@@ -71,19 +71,20 @@ $(SLICE_PWR1_BUILD)/6_place.odb: $(SLICE_PWR1_STAMPS)/place.sum
 	$(call slice_pwr1_stage,flow/avc_slice,place)
 	@cat $(SLICE_PWR1_BUILD)/reports/place_summary.rpt
 
-# Clock tree of the gated slice, with the memory gates where release 1.0's
-# memory clock buffers stood
+# Clock tree of the gated slice, with its leaf buffers sized for their loads
+# and the memory gates where release 1.0's memory clock buffers stood
 $(SLICE_PWR1_STAMPS)/cts.sum: $(SLICE_PWR1_BUILD)/6_place.odb FORCE
-	$(call slice_stamp,cts,$(SLICE_PWR1_FLOW)/cts.tcl $(SLICE_PWR1_FLOW)/clock_report.tcl flow/common/report.tcl $(SLICE_PWR1_COMMON) $(SLICE_SDC) $(SLICE_PWR1_BUILD)/6_place.odb)
+	$(call slice_stamp,cts,$(SLICE_PWR1_FLOW)/cts.tcl $(SLICE_PWR1_FLOW)/clock_report.tcl $(SLICE_PWR1_FLOW)/leaf_sizing.tcl flow/common/report.tcl $(SLICE_PWR1_COMMON) $(SLICE_SDC) $(SLICE_PWR1_BUILD)/6_place.odb)
 $(SLICE_PWR1_BUILD)/7_cts.odb: $(SLICE_PWR1_STAMPS)/cts.sum
 	$(call slice_pwr1_stage,$(SLICE_PWR1_FLOW),cts)
 	@cat $(SLICE_PWR1_BUILD)/reports/cts_summary.rpt $(SLICE_PWR1_BUILD)/reports/cts_memory_clocks.rpt
 
-# Routing and the final database with release 1.0's stages
+# Global route with this flow's settings, then the detailed route and the
+# final database with release 1.0's stages
 $(SLICE_PWR1_STAMPS)/global_route.sum: $(SLICE_PWR1_BUILD)/7_cts.odb FORCE
-	$(call slice_stamp,global_route,flow/avc_slice/global_route.tcl flow/common/report.tcl $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_PWR1_BUILD)/7_cts.odb)
+	$(call slice_stamp,global_route,$(SLICE_PWR1_FLOW)/global_route.tcl flow/common/report.tcl $(SLICE_PWR1_COMMON) $(SLICE_SDC) $(SLICE_PWR1_BUILD)/7_cts.odb)
 $(SLICE_PWR1_BUILD)/8_global_route.odb: $(SLICE_PWR1_STAMPS)/global_route.sum
-	$(call slice_pwr1_stage,flow/avc_slice,global_route)
+	$(call slice_pwr1_stage,$(SLICE_PWR1_FLOW),global_route)
 	@cat $(SLICE_PWR1_BUILD)/reports/global_route_summary.rpt
 
 $(SLICE_PWR1_STAMPS)/detail_route.sum: $(SLICE_PWR1_BUILD)/8_global_route.odb FORCE

@@ -110,6 +110,13 @@ load_timing $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Size the leaf buffers for their loads, before the memory gates are sized
+# to the arrival they see
+source $project_root/flow/avc_slice_pwr1/leaf_sizing.tcl
+size_leaf_buffers $leaf_masters [string tolower $repair_corners] $leaf_slew_limit $leaf_mean_limit
+detailed_placement
+estimate_parasitics -placement
+
 # Size each memory gate, and take it up the tree where the tree is deeper
 # than release 1.0's, until the macro's clock pin is nearest release 1.0's
 # arrival. Then keep the gate from repair, which would size it for slack.

@@ -24,3 +24,19 @@ set sram_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
     ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set sram_gate_levels_up 2
 set clock_tree_options {}
+# Leaf buffers of the register tree, weakest first, that a leaf may take in
+# place of a stronger master once the tree is built; the clock slew bound,
+# checked at SS, is the sign-off bound at typical; the rise of the registers'
+# mean clock arrival at SS allowed, in ps, is what the port budgets and the
+# top's balance absorb
+set leaf_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+    BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set leaf_slew_limit 60
+set leaf_mean_limit 3
+
+# Routing
+# The same one-track overflows as release 1.0's (see its settings), on up to
+# three gcell edges with free tracks once the leaves are resized (M4 and M6
+# near (39, 17) and (60, 18 to 22) um). The detailed route must end with no
+# violation.
+set routing_overflow_allowed 3
