@@ -25,20 +25,20 @@ avc_slice-pwr1,bench_hold_stop_ns,40.832
 avc_slice-pwr1,bench_shootdown_cycles,529
 avc_slice-pwr1,bench_workload_window_end_ns,7677.4
 avc_slice-pwr1,bench_workload_window_start_ns,2223.4
-avc_slice-pwr1,cell_area_um2,4422.38
+avc_slice-pwr1,cell_area_um2,4426.37
 avc_slice-pwr1,core_area_um2,16185.9
 avc_slice-pwr1,die_area_um2,16434.1
 avc_slice-pwr1,excepted_endpoints,0
 avc_slice-pwr1,exceptions,2
-avc_slice-pwr1,hold_slack_ns,0.008007
-avc_slice-pwr1,memory_model_power_mw,2.90364
+avc_slice-pwr1,hold_slack_ns,0.009315
+avc_slice-pwr1,memory_model_power_mw,2.90377
 avc_slice-pwr1,period_ns,0.909
-avc_slice-pwr1,power_mw,18.7882
-avc_slice-pwr1,power_outside_memories_mw,3.88453
-avc_slice-pwr1,setup_slack_ns,0.026502
+avc_slice-pwr1,power_mw,18.7142
+avc_slice-pwr1,power_outside_memories_mw,3.8104
+avc_slice-pwr1,setup_slack_ns,0.026209
 avc_slice-pwr1,synth_cells,23071
 avc_slice-pwr1,timed_endpoints,23428
-avc_slice-pwr1,wire_length_um,246098
+avc_slice-pwr1,wire_length_um,246236
 avc_top,bench_checks_per_cycle,2
 avc_top,bench_hit_latency_cycles,9
 avc_top,bench_shootdown_cycles,529
@@ -99,7 +99,7 @@ avc_top-pwr1,exceptions,11
 avc_top-pwr1,hold_slack_ns,0.006144
 avc_top-pwr1,max_delays_ns,0.909
 avc_top-pwr1,period_ns,0.909
-avc_top-pwr1,power_mw,167.045
+avc_top-pwr1,power_mw,166.454
 avc_top-pwr1,setup_slack_ns,0.037507
 avc_top-pwr1,synth_cells,16389
 avc_top-pwr1,timed_endpoints,40047
