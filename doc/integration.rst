@@ -25,16 +25,17 @@ byte. What changes for the chip is listed below.
    * - Item
      - Release 1.2 against release 1.1
    * - Liberty and power
-     - New slice and top timing views. The block draws 167.05 mW on the
+     - New slice and top timing views. The block draws 166.45 mW on the
        workload instead of 222.83 mW. Most of the saving rests on the
        memory model, which charges its clock pin at every edge, while a
        compiled memory draws most of its energy on enabled cycles. Keep
        the power feed sized for release 1.1's figure until the memories'
        real power with a gated clock is known.
    * - Clocks
-     - The slice's register clock arrives at 170.0 ps at SS and 104.0 ps at
-       FF (release 1.1: 168.2 and 102.9 ps). Skew across levels is 52.8 ps
-       at SS and 28.7 ps at FF, and the block's clock latency at its pin
+     - The slice's register clock arrives at 171.8 ps at SS and 104.6 ps at
+       FF (release 1.1: 168.2 and 102.9 ps), behind a tree whose leaf
+       buffers are sized for their loads. Skew across levels is 54.1 ps
+       at SS and 27.3 ps at FF, and the block's clock latency at its pin
        is unchanged.
    * - Scan
      - Release 1.1's scan table stands. During shift every clock gate is

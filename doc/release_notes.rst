@@ -7,7 +7,8 @@ Release 1.2
 Release 1.2 lowers the slice's power. Each SRAM wrapper gates its
 macro's clock, and the data registers of the lane pipeline and of the
 install operands load behind clock gates, with enables formed from
-register outputs and from the stages' valid signals. No port, register or
+register outputs and from the stages' valid signals, and the leaf
+buffers of the slice's clock tree are sized for their loads. No port, register or
 timing of the interface specification changes. The slice is hardened again
 inside release 1.0's abstract, and release 1.1's routed top takes it in
 all eight places without a change of its own cells or wires
@@ -30,31 +31,30 @@ Release run).
    * - Item
      - Release 1.2
    * - Power
-     - Slice 18.79 mW on the workload, 3.88 mW outside the memories
-       (release 1.1: 25.76 and 4.41 mW); top 167.05 mW (222.83 mW). Of the
+     - Slice 18.71 mW on the workload, 3.81 mW outside the memories
+       (release 1.1: 25.76 and 4.41 mW); top 166.45 mW (222.83 mW). Of the
        slice's 6.97 mW saving, 6.45 mW is the memory model's clock pin,
        which the model charges at every edge; it is the model's figure,
        and the 4 mW estimate of a memory does not move.
    * - Layout
-     - Slice LEF equal to release 1.0's; 27,017 cells; the top's DEF and
+     - Slice LEF equal to release 1.0's; 27,192 cells; the top's DEF and
        netlist equal release 1.1's, GDS with the new slice
    * - Scan
      - Chain lengths and polarity unchanged; release 1.1's scan table
        stands. The memories are clocked during shift and lose their
        contents, as before.
    * - Timing
-     - Slice setup +26.5 ps and hold +8.0 ps; top +37.5 and +6.1 ps; flat
-       setup +31.1 ps and hold +6.3 ps; closest slice budget +13.3 ps; skew
-       across levels 52.8 ps at SS
+     - Slice setup +26.2 ps and hold +9.3 ps; top +37.5 and +6.1 ps; flat
+       setup +28.6 ps and hold +6.3 ps; closest slice budget +14.1 ps; skew
+       across levels 54.1 ps at SS
    * - Views
      - ``make pwr1-handoff`` writes the package of release 1.2 in
        build/handoff_pwr1, with new slice Liberty and power and the
        unchanged abstract
    * - Open
      - The top's frozen check and goals ``cells_moved`` and
-       ``nets_rerouted`` (the command's); the clock tree for power, not
-       reached; slice mutants 15, 22 and 30 and top mutant 15; the
-       testbench's apb_reset race (runs/release12.rst)
+       ``nets_rerouted`` (the command's); slice mutants 15, 22 and 30 and
+       top mutant 15; the testbench's apb_reset race (runs/release12.rst)
    * - Not checked
      - As for release 1.1, and a memory's real power with its clock gated
 

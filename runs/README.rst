@@ -40,8 +40,11 @@ smallest timing margins and their paths are in the margins record.
    "T19", "top", "GDS", "+51.1", "0", "+9.5", "0", "0", "4,259", "slice clock delays priced apart; skew across levels 61 ps, flat timing met"
    "ECO1", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,261", "release 1.1 as an ECO of T19: 49 cells added, 0 moved; slice budget of inject_cfg[6] at u_slice1 0.0 ps"
    "ECO2", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,261", "launch register of inject_cfg[6] swapped to LVT in place: that budget +27.9 ps"
-   "PWR1", "slice", "GDS", "+23.1", "0", "+8.2", "0", "0", "4,422", "release 1.2 slice: memory and data register gates, memory gates where S15's memory buffers were; 3.88 mW outside the memories"
+   "PWR1", "slice", "GDS", "+23.1", "0", "+8.2", "0", "0", "4,422", "gated slice: memory and data register gates, memory gates where S15's memory buffers were; 3.88 mW outside the memories; replaced by PWR2"
    "PWR1-T", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,263", "release 1.1's top with the PWR1 views: nothing to repair, DEF and netlist equal to ECO2's"
+   "PWR-A", "slice", "GDS", "+21.1", "0", "+2.3", "3", "0", "", "tree builder given leaves from BUFx2 up, routed with three overflows allowed: registers 7.5 ps later on average than PWR1's, hold +2.3 ps; not kept"
+   "PWR2", "slice", "GDS", "+22.0", "0", "+7.7", "3", "0", "4,426", "release 1.2 slice: PWR1 with the clock tree's leaf buffers sized for their loads; 3.81 mW outside the memories"
+   "PWR2-T", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,263", "release 1.1's top with the PWR2 views: nothing to repair, DEF and netlist equal to ECO2's"
 
 RTL freeze
 ----------

@@ -16,22 +16,24 @@ of the lane pipeline and of the install operands load behind clock gates on thei
 (specification, section Slice clock gating from release 1.2). The changes are patches in pwr1/ that
 make applies, after release 1.1's, to a copy of the frozen sources. The slice is hardened again in
 build/avc_slice_pwr1 with release 1.0's floorplan, memory places, pin plan and grid and its own
-clock-tree stage, and its LEF equals release 1.0's. Release 1.1's routed top takes it in all eight
+clock-tree stage, which hangs each memory gate where release 1.0's memory buffer hung and sizes
+the tree's leaf buffers for their loads, and its LEF equals release 1.0's. Release 1.1's routed top takes it in all eight
 places with nothing to repair, so the top's DEF and netlist are release 1.1's. The runs are in
 runs/release12.rst, and the power by part in runs/power_record.rst (release 1.1) and
 runs/release12.rst (both).
 
 ![The routed release 1.2 slice](doc/images/avc_slice_pwr1_routed.png)
 
-On the workload the slice draws 18.79 mW, of which 3.88 mW is outside the memories (target at most
-3.97 mW, release 1.1 4.41 mW), and the top draws 167.05 mW (at most 219.3 mW). Most of the drop is
+On the workload the slice draws 18.71 mW, of which 3.81 mW is outside the memories (target at most
+3.97 mW, release 1.1 4.41 mW), and the top draws 166.45 mW (at most 219.3 mW). Most of the drop is
 the memory model's, 6.45 mW a slice: the model charges 1.345 pJ at every edge of its clock pin, and
 the gates stop that pin in about two thirds of the cycles, while the 4 mW estimate of a memory does
-not move. The slice's own cells save 0.52 mW, 0.49 mW of it in flip-flops.
+not move. The slice's own cells save 0.60 mW, 0.49 mW of it in flip-flops and 0.10 mW in clock
+buffers, of which the leaf sizing gives 0.07 mW.
 
 **Release 1.2 is not signed off.** The slice's whole sign-off run (`avc_slice-pwr1`) says **SIGNOFF
 PASS** with 29 checks, among them `frozen` against release 1.0's slice and its power goal. The top's
-whole run (`avc_top-pwr1`) passes 28 checks, but its frozen check cannot run: the command stops with
+whole run (`avc_top-pwr1`) passes 28 checks and ends SIGNOFF OPEN, because its frozen check cannot run: the command stops with
 "frozen.start is the final layout itself", because the top's DEF equals release 1.1's routed DEF
 byte for byte. The goals `cells_moved` and `nets_rerouted` are then not measured. These three items
 stand in signoff/pending as the command's ('tool:'), and `make top-pwr1-compare` stands in for them
@@ -51,12 +53,10 @@ targets, scan shift of the slice and of the top's ten chains against release 1.1
 add no flop), the four-state reset check on the patched RTL and on the routed top with ID
 0x41564302, the memory gate check (`make pwr1-memory-gates`: every access kind of the testbench's
 runs met a gated memory with its clock enabled), the enable paths of the gates (`make
-slice-pwr1-gate-paths`, least +50.9 ps at SS) and the hand-off package of release 1.2 (`make
+slice-pwr1-gate-paths`, least +51.5 ps at SS) and the hand-off package of release 1.2 (`make
 pwr1-handoff`) with its checks.
 
-**Open:** the top's frozen check and its two goals, as above; the clock tree for power of the
-change, which four trees at the clock-tree stage did not reach within release 1.0's routing and skew
-settings, so the tree keeps release 1.0's settings (runs/release12.rst); the slice's mutants 15, 22
+**Open:** the top's frozen check and its two goals, as above; the slice's mutants 15, 22
 and 30 and the top's 15 of these draws, which the locked testbench does not catch (a second draw of
 the slice catches 21 of 30 on release 1.2 and on release 1.1 alike); a fault of the locked testbench,
 whose apb_reset run releases `apb_presetn` on an `apb_pclk` edge, so that it fails in the four-state
@@ -67,24 +67,25 @@ under clock gating, which the 4 mW estimate stands for.
 
 | target | specification | release 1.2 | source | release 1.1 |
 |---|---|---|---|---|
-| slice power outside the memories | at most 3.97 mW | 3.88 mW | slice run, goals | 4.41 mW |
-| slice power on the workload | reported | 18.79 mW, memory model 2.90 mW | slice run | 25.76 mW, 9.35 mW |
-| top power on the workload | at most 219.3 mW | 167.05 mW | top run, goals | 222.83 mW |
-| clock at SS, slice | 909 ps | setup +26.5 ps, hold at FF +8.0 ps | slice run | +28.5 ps, +9.5 ps |
+| slice power outside the memories | at most 3.97 mW | 3.81 mW | slice run, goals | 4.41 mW |
+| slice power on the workload | reported | 18.71 mW, memory model 2.90 mW | slice run | 25.76 mW, 9.35 mW |
+| top power on the workload | at most 219.3 mW | 166.45 mW | top run, goals | 222.83 mW |
+| clock at SS, slice | 909 ps | setup +26.2 ps, hold at FF +9.3 ps | slice run | +28.5 ps, +9.5 ps |
 | clock at SS, top | 909 ps | setup +37.5 ps, hold at FF +6.1 ps | top run | same |
-| flat timing | setup and hold met | setup +31.1 ps at SS, hold +6.3 ps at FF | `make pwr1-flat-timing` | setup +21.4 ps |
-| slice port budgets | met in all eight placements | closest +13.3 ps (hold, miss_key at u_slice4) | `make pwr1-slice-budgets` | +11.5 ps |
-| clock skew across levels | 100 ps | 52.8 ps at SS, 28.7 ps at FF | `make pwr1-clock-skew` | 57.2, 30.4 ps |
-| IR drop | 0.5% slice, 2.5% top | 0.238%, 0.825% | slice run, top run | 0.371%, 1.130% |
+| flat timing | setup and hold met | setup +28.6 ps at SS, hold +6.3 ps at FF | `make pwr1-flat-timing` | setup +21.4 ps |
+| slice port budgets | met in all eight placements | closest +14.1 ps (hold, miss_key at u_slice4) | `make pwr1-slice-budgets` | +11.5 ps |
+| clock skew across levels | 100 ps | 54.1 ps at SS, 27.3 ps at FF | `make pwr1-clock-skew` | 57.2, 30.4 ps |
+| IR drop | 0.5% slice, 2.5% top | 0.198%, 0.821% | slice run, top run | 0.371%, 1.130% |
 | slice abstract | release 1.0's LEF, pins, pin order and outline | LEF equal byte for byte, frozen passes | `make slice-pwr1-lef-check`, slice run | |
 | top | no cell moved, clock tree kept, at most 565 nets rerouted | DEF and netlist equal to release 1.1's; the command's frozen check does not run | `make top-pwr1-compare` | |
-| slice utilization | 53% | 53.88% routed | `make pwr1-design-targets` | 54.13% |
+| slice utilization | 53% | 53.91% routed | `make pwr1-design-targets` | 54.13% |
 | mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice run, top run | slice 26 of 30 |
 | coverage | 90% of lines and branches | 100% lines, branches 99.2% and 99.3% | slice run, top run | same |
 
 Throughput (2.000 a cycle), hit latency (9 cycles), shootdown (529 cycles), pass-through (2 stages
-on all 576 bits), SLVT share (1.9% and 5.5%) and the counter hold latency (45 edges) are release
-1.1's figures again, measured in the same runs.
+on all 576 bits) and the counter hold latency (45 edges) are release 1.1's figures again, measured
+in the same runs. The SLVT share is 1.5% in the slice (release 1.1 1.9%), 5.5% at the top and 1.9%
+over both levels (`make pwr1-design-targets`).
 
 ## Release 1.1
 
