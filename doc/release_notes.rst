@@ -20,7 +20,7 @@ but ``frozen``, which the sign-off command cannot run when the final layout
 equals its start, and the two goals that it measures. These stand in
 signoff/pending with the reason, and a byte comparison of the top's DEF and
 netlist with release 1.1's stands in for them. One ``make signoff`` in a
-clean clone of commit 50c89f5 passed every other part, the slice's run at
+clean clone of commit 9abbc20 passed every other part, the slice's run at
 ``--release`` and the hand-off included (runs/release12.rst, section
 Release run).
 

@@ -273,50 +273,55 @@ rebuild-digests`` and the release 1.2 layouts in 12 minutes. The routed DEFs and
 S15, T19 and release 1.1's ECO equal the files of release 1.1's release run
 (runs/release11_routed.sha256, the digests of that run), so the release 1.2 files change nothing
 that those builds read. The digest check's self-test adds a line to a copy of the ECO's DEF, and
-the check fails. The release 1.2 slice's DEF (digest 07ca3fac23c08d34), netlist (2936e9e6fd53abc6)
+the check fails. The PWR1 slice's DEF (digest 07ca3fac23c08d34), netlist (2936e9e6fd53abc6)
 and LEF came out equal to the working checkout's, the LEF check and its self-test passed, and the
 top's DEF and netlist equal release 1.1's there too.
 
 Release run
 -----------
 
-``make signoff`` in a clean clone of commit 50c89f5 beside the working checkout, with an empty
-build folder, 8 sign-off jobs and 4 layout threads, started at 03:29. Every part up to the
-four-state reset passed but the top's sign-off run, as its summary shows::
+``make signoff`` in a clean clone of commit 9abbc20 (PWR2) beside the working checkout, with an
+empty build folder, 8 sign-off jobs and 4 layout threads, started at 07:48 and took 2 hours 39
+minutes; CI ran beside it for 25 of them. Every part passed but the top's sign-off run, as its
+summary shows::
 
-    slice layout       PASS     250 s
-    top layout 1.0     PASS     334 s
-    ECO layout         PASS     310 s
-    rebuilt 1.0 and 1.1 PASS       5 s
-    slice layout 1.2   PASS     211 s
-    memory gates       PASS      23 s
-    slice sign-off 1.2 PASS    1420 s
-    gate paths 1.2     PASS       5 s
-    top layout 1.2     PASS      62 s
-    parasitics 1.2     PASS     380 s
-    budgets first 1.2  PASS      54 s
-    top sign-off 1.2   FAIL    3631 s
-    flat timing        PASS     108 s
-    slice budgets      PASS      65 s
-    clock skew         PASS      56 s
-    design targets     PASS      12 s
-    slice scan shift   PASS       4 s
-    top scan shift     PASS     100 s
+    slice layout       PASS     160 s
+    top layout 1.0     PASS     199 s
+    ECO layout         PASS     212 s
+    rebuilt 1.0 and 1.1 PASS       6 s
+    slice layout 1.2   PASS     388 s
+    memory gates       PASS      33 s
+    slice sign-off 1.2 PASS    1565 s
+    gate paths 1.2     PASS       6 s
+    top layout 1.2     PASS      87 s
+    parasitics 1.2     PASS     739 s
+    budgets first 1.2  PASS     129 s
+    top sign-off 1.2   FAIL    4458 s
+    flat timing        PASS     117 s
+    slice budgets      PASS      68 s
+    clock skew         PASS      63 s
+    design targets     PASS      16 s
+    slice scan shift   PASS       6 s
+    top scan shift     PASS     126 s
     reset, RTL         PASS       1 s
     reset, netlist     PASS      28 s
-    power by part      PASS      12 s
-    hand-off views     PASS     879 s
+    power by part      PASS      13 s
+    hand-off views     PASS    1098 s
 
-The run took 2 hours 13 minutes and left the clone unchanged, pictures included. Its power
-tables by part equal those above. The release 1.2 slice says SIGNOFF PASS at ``--release`` (30 checks, record 25 of 25). The top
-passed 29 checks at ``--release``, record 25 of 25 with the figures of the working checkout's run
-(setup +37.5 ps, hold +6.1 ps, 167.05 mW), and failed on the open items only::
+The clone was left unchanged, pictures included. S15, T19 and release 1.1's ECO were rebuilt with
+release 1.1's digests, and the release 1.2 slice's DEF (digest 1c05f53e73d18983), netlist
+(30089cd0a68dbf2c) and LEF came out equal to PWR2's in the working checkout. The release 1.2 slice
+says SIGNOFF PASS at ``--release`` (30 checks, record 25 of 25; setup +26.2 ps, hold +9.3 ps,
+18.71 mW). The top passed 29 checks at ``--release``, record 25 of 25 with the figures of PWR2-T's
+recorded run (setup +37.5 ps, hold +6.1 ps, 166.45 mW), DRC on 370 of 1,848 windows, and failed on
+the open items only::
 
-    ERROR frozen       0 of 1 items passed, 33 s
+    ERROR frozen       0 of 1 items passed, 69 s
             error run: frozen.start is the final layout itself [open: tool: ...]
     ERROR goals        6 of 8 items passed, 0 s
     SIGNOFF FAIL avc_top-pwr1 (not signed off): 29 passed; failed: frozen, goals
 
-Every other part of the release run passed, the rebuild of S15, T19 and release 1.1's ECO with
-release 1.1's digests among them. Release 1.2 becomes signed off when the top's frozen check can
-run on a top equal to its start, and then the same run names its commit.
+The earlier release run, in a clean clone of 50c89f5 (PWR1), ended the same way in 2 hours 13
+minutes: every part passed but the top's sign-off run, which failed on the same two items. Release
+1.2 becomes signed off when the top's frozen check can run on a top equal to its start; the same
+run then names its commit.

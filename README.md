@@ -40,12 +40,13 @@ stand in signoff/pending as the command's ('tool:'), and `make top-pwr1-compare`
 (DEF and netlist equal, so no cell added, moved or removed and no net rerouted; its self-test fails a
 DEF with one cell moved). At `--release` an open item fails, so no `make signoff` of release 1.2 can
 pass every part while the command refuses that comparison, and no commit is named as release 1.2.
-One `make signoff` in a clean clone of commit 50c89f5 with an empty build folder (runs/release12.rst,
-section "Release run", 2 hours 13 minutes) passed every part but the top's sign-off run. It rebuilt
-S15, T19 and release 1.1's ECO with the routed files of release 1.1's release run, the slice said
-SIGNOFF PASS at `--release` (30 checks, record 25 of 25), the top passed 29 checks at `--release`
-and failed only on the three open items, and the project's checks and the hand-off of release 1.2
-passed.
+One `make signoff` in a clean clone of commit 9abbc20 with an empty build folder (runs/release12.rst,
+section "Release run", 2 hours 39 minutes) passed every part but the top's sign-off run. It rebuilt
+S15, T19 and release 1.1's ECO with the routed files of release 1.1's release run, and the release
+1.2 slice equal to the working checkout's. The slice said SIGNOFF PASS at `--release` (30 checks,
+record 25 of 25), the top passed 29 checks at `--release` and failed only on the three open items,
+and the project's checks and the hand-off of release 1.2 passed. The same run on 50c89f5, before
+the clock tree's leaves were sized, had ended the same way.
 
 **Passed in those runs:** every other check of the sign-off command at both levels, flat timing
 across both levels, the slice budgets in all eight placements, clock skew across levels, the design
