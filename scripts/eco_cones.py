@@ -141,6 +141,16 @@ class Design:
             bit = self.alias[bit]
         return bit
 
+    def rename(self, old, name):
+        """Give an instance another name, with every reference to its pins"""
+        master, pins = self.instances.pop(old)
+        self.instances[name] = (master, pins)
+        for pin, bit in pins.items():
+            if self.driver.get(bit) == ("cell", old, pin):
+                self.driver[bit] = ("cell", name, pin)
+            if bit in self.loads:
+                self.loads[bit] = [(name if load == old else load, load_pin) for load, load_pin in self.loads[bit]]
+
     def kind(self, master):
         return "gate" if self.cells[master]["combinational"] else "boundary"
 
@@ -326,8 +336,12 @@ def main():
     parser.add_argument("--held", action="append", default=[], help="input port held at 0")
     parser.add_argument("--words", type=int, default=512, help="64-bit words of random patterns")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--prefix", default="eco1", help="prefix of the names of copied cells and new nets")
     parser.add_argument("--clock-sibling", action="append", default=[],
                         help="NEW_REGISTER=REGISTER whose clock and scan enable nets the new one joins")
+    parser.add_argument("--same-register", action="append", default=[],
+                        help="OLD_SUFFIX=NEW_SUFFIX: a new register whose name ends in NEW_SUFFIX is the routed "
+                             "register of the same name with OLD_SUFFIX, where only the other exists")
     parser.add_argument("--inserted", action="append", default=[],
                         help="output ports that the layout adds or rewires (scan), not compared")
     parser.add_argument("--json", required=True, help="the patch, as data")
@@ -342,6 +356,22 @@ def main():
     new = Design(args.new, args.top, cells)
     note(f"reading the routed netlist {args.routed}")
     routed = Design(args.routed, args.top, cells)
+
+    # Registers that synthesis names by their new enable are the routed registers
+    renamed = []
+    for item in args.same_register:
+        old_suffix, new_suffix = item.split("=", 1)
+        for name in sorted(new.instances):
+            if not name.endswith(new_suffix) or name in routed.instances:
+                continue
+            old = name[:-len(new_suffix)] + old_suffix
+            if old in routed.instances and old not in new.instances \
+                    and new.kind(new.instances[name][0]) == "boundary" \
+                    and routed.kind(routed.instances[old][0]) == "boundary":
+                new.rename(name, old)
+                renamed.append(f"{name} = {old}")
+    if renamed:
+        note(f"{len(renamed)} new registers taken as routed ones of another suffix")
 
     # Compare every input of a register, clock gate or macro, and every output port,
     # under the same patterns
@@ -418,14 +448,14 @@ def main():
         _, name, pin = new.source(bit)
         if name not in copies:
             master, pins = new.instances[name]
-            copies[name] = {"instance": f"eco1{name}" if name.startswith("_") else f"eco1_{name}",
+            copies[name] = {"instance": f"{args.prefix}{name}" if name.startswith("_") else f"{args.prefix}_{name}",
                             "master": master, "inputs": {}, "outputs": {}}
             order.append(name)
             for input_pin, input_bit in sorted(pins.items()):
                 if cells[master]["pins"].get(input_pin) == "input":
                     copies[name]["inputs"][input_pin] = net_of(input_bit)
         if bit not in nets:
-            nets[bit] = f"eco1_net{len(nets)}"
+            nets[bit] = f"{args.prefix}_net{len(nets)}"
         copies[name]["outputs"][pin] = nets[bit]
         return {"kind": "net", "name": nets[bit]}
 
@@ -446,7 +476,7 @@ def main():
             if direction == "input" and pin != "CLK":
                 entry["inputs"][pin] = net_of(bit)
             elif direction == "output":
-                entry["outputs"][pin] = f"eco1_net_{name}_{pin}"
+                entry["outputs"][pin] = f"{args.prefix}_net_{name}_{pin}"
         # Join the clock of a register that shares the new one's clock net
         sibling = siblings.get(name)
         if sibling is None:
@@ -470,6 +500,8 @@ def main():
     lines = [f"Patterns: {patterns}, seed {args.seed}, held at 0: {' '.join(sorted(held)) or 'none'}",
              f"Changed inputs: {len(changed)} of {len(new_roots)}"]
     lines += [f"  {entry}" for entry in patch["changed"]]
+    lines.append(f"Registers renamed by synthesis: {len(renamed)}")
+    lines += [f"  {entry}" for entry in renamed]
     lines.append(f"New registers: {len(registers)}")
     lines += [f"  {entry['instance']} ({entry['master']}), clock of {entry['clock_sibling']}"
               for entry in registers]

@@ -40,3 +40,8 @@ set leaf_mean_limit 3
 # near (39, 17) and (60, 18 to 22) um). The detailed route must end with no
 # violation.
 set routing_overflow_allowed 3
+# Release 1.3's slice runs this flow on its own netlist, whose make file may
+# allow a few more such one-track overflows
+if {[info exists ::env(SLICE_OVERFLOW_ALLOWED)]} {
+    set routing_overflow_allowed $::env(SLICE_OVERFLOW_ALLOWED)
+}

@@ -1,6 +1,7 @@
 # Functional ECO on the routed top: shared procedures
 
-set eco_prefix eco1
+# Names of the cells and nets that an ECO adds begin with its own prefix
+set eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco1"}]
 set eco_patch_file $build_dir/patch.tcl
 set eco_touched_file $build_dir/touched_nets.txt
 set eco_new_file $build_dir/new_cells.txt
