@@ -6,15 +6,16 @@ CI_SUBMAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS) SLICE_THREADS=$(
 CI_SLICE_BUILD = $(BUILD)/avc_slice
 CI_TOP_NETLIST = $(BUILD)/avc_top/synth/avc_top.v
 
-# Parts in five lanes side by side: the function checks of each level, of
-# release 1.1's top and of both levels of release 1.2, and the layout with the
-# checks that follow it, in the order they need one another
+# Parts in four lanes side by side: the function checks of each level of
+# release 1.0 and of release 1.3, the new tests of release 1.3 against release
+# 1.2's design, and the layout with the checks that follow it, in the order they
+# need one another. Releases 1.1 and 1.2 keep their targets (eco-src, pwr1-src
+# and their sign-off configurations) outside CI.
 CI_TOP_PARTS := top-function
-CI_SLICE_PARTS := slice-function pwr1-slice-function
-CI_ECO_PARTS := eco-function
-CI_PWR1_PARTS := pwr1-top-function
+CI_SLICE_PARTS := slice-function fix1-slice-function
+CI_FIX1_PARTS := fix1-top-function fix1-tests
 CI_LAYOUT_PARTS := slice-flow equiv slice-early top-synth top-early selftest
-CI_PARTS := $(CI_TOP_PARTS) $(CI_SLICE_PARTS) $(CI_ECO_PARTS) $(CI_PWR1_PARTS) $(CI_LAYOUT_PARTS)
+CI_PARTS := $(CI_TOP_PARTS) $(CI_SLICE_PARTS) $(CI_FIX1_PARTS) $(CI_LAYOUT_PARTS)
 
 # Run each part of a lane as its own make, with its log, and note its
 # result and time
@@ -34,12 +35,11 @@ endef
 ci:
 	@rm -rf $(CI_BUILD)/logs $(CI_BUILD)/results
 	@mkdir -p $(CI_BUILD)/logs $(CI_BUILD)/results
-	@echo "ci: five lanes side by side, $(CI_THREADS) threads a tool: $(CI_TOP_PARTS) | $(CI_SLICE_PARTS) | $(CI_ECO_PARTS) | $(CI_PWR1_PARTS) | $(CI_LAYOUT_PARTS)"
+	@echo "ci: four lanes side by side, $(CI_THREADS) threads a tool: $(CI_TOP_PARTS) | $(CI_SLICE_PARTS) | $(CI_FIX1_PARTS) | $(CI_LAYOUT_PARTS)"
 	@start=$$(date +%s); \
 	{ $(call ci_lane,$(CI_TOP_PARTS)); } & \
 	{ $(call ci_lane,$(CI_SLICE_PARTS)); } & \
-	{ $(call ci_lane,$(CI_ECO_PARTS)); } & \
-	{ $(call ci_lane,$(CI_PWR1_PARTS)); } & \
+	{ $(call ci_lane,$(CI_FIX1_PARTS)); } & \
 	$(call ci_lane,$(CI_LAYOUT_PARTS)); \
 	wait; \
 	echo "$$(($$(date +%s) - start))" > $(CI_BUILD)/results/wall
@@ -79,6 +79,20 @@ ci-pwr1-slice-function ci-pwr1-top-function: ci-pwr1-%-function:
 	@$(CI_SUBMAKE) pwr1-src
 	@$(SIGNOFF) run signoff/avc_$*_pwr1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 		--out $(CI_BUILD)/pwr1_$*_function && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+
+# Function of both levels of release 1.3 on their patched copy of the sources
+.PHONY: ci-fix1-slice-function ci-fix1-top-function
+ci-fix1-slice-function ci-fix1-top-function: ci-fix1-%-function:
+	@echo "$@: make fix1-src, then $(SIGNOFF) run signoff/avc_$*_fix1.toml --only lock,design,bench,coverage,mutants"
+	@$(CI_SUBMAKE) fix1-src
+	@$(SIGNOFF) run signoff/avc_$*_fix1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+		--out $(CI_BUILD)/fix1_$*_function && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+
+# The tests that release 1.3 adds, against release 1.2's design and against its own
+.PHONY: ci-fix1-tests
+ci-fix1-tests:
+	@echo "$@: make fix1-tests"
+	@$(CI_SUBMAKE) fix1-tests && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
 
 # Slice from synthesis through global placement and scan stitch, with the
 # floorplan and scan check. The stages stop on an unconstrained endpoint, an
@@ -145,5 +159,6 @@ ci-selftest: $(CI_SLICE_BUILD)/4_global_place.odb
 	if [ $$failed -gt 0 ]; then echo "$@: FAIL, $$failed self-tests"; exit 1; fi; \
 	echo "$@: PASS"
 
-TARGETS += ci ci-top-function ci-slice-function ci-pwr1-slice-function ci-pwr1-top-function ci-slice-flow ci-equiv ci-slice-early ci-top-synth \
+TARGETS += ci ci-top-function ci-slice-function ci-eco-function ci-pwr1-slice-function ci-pwr1-top-function \
+	ci-fix1-slice-function ci-fix1-top-function ci-fix1-tests ci-slice-flow ci-equiv ci-slice-early ci-top-synth \
 	ci-top-early ci-selftest

@@ -10,16 +10,17 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_BARS ?= --release
 SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
 
-# Release 1.2 by default: release 1.0's slice and top and release 1.1's ECO are rebuilt and
-# held to the routed files of release 1.1's release run, then the release 1.2 slice is
-# hardened and signed off, release 1.1's top takes it, and the top's sign-off run and the
-# project's checks follow. SIGNOFF_RELEASE=1.1 runs release 1.1's release run instead.
-# Release 1.0's top is signed off by its own release run; SIGNOFF_RELEASE_1_0=1 adds its
-# sign-off and project checks to either, which takes about 80 minutes more.
-SIGNOFF_RELEASE ?= 1.2
+# Release 1.3 by default: release 1.0's slice and top, release 1.1's ECO and release 1.2's
+# slice and top are rebuilt and held to their routed files, then the release 1.3 slice is
+# hardened and signed off, the release 1.3 ECO patches release 1.2's top, and the top's
+# sign-off run and the project's checks follow. SIGNOFF_RELEASE=1.2 or 1.1 runs that
+# release's run instead. Release 1.0's top is signed off by its own release run;
+# SIGNOFF_RELEASE_1_0=1 adds its sign-off and project checks, about 80 minutes more.
+SIGNOFF_RELEASE ?= 1.3
 SIGNOFF_RELEASE_1_0 ?= 0
 ECO_PRE_OUT := $(SIGNOFF_OUT)/avc_top_eco1_parasitics
 PWR1_PRE_OUT := $(SIGNOFF_OUT)/avc_top_pwr1_parasitics
+FIX1_PRE_OUT := $(SIGNOFF_OUT)/avc_top_fix1_parasitics
 
 # Each part runs even when an earlier one fails; the summary lists them all. The list is
 # expanded when the rule runs, since it names folders that later make files define.
@@ -27,7 +28,7 @@ SIGNOFF_PARTS = \
 	"slice layout|$(MAKE) slice-gds slice-views slice-image slice-paths" \
 	"top layout 1.0|$(MAKE) top-gds top-images"
 # Release 1.0's slice is signed off where a top of release 1.0 or 1.1 is
-ifneq ($(SIGNOFF_RELEASE)-$(SIGNOFF_RELEASE_1_0),1.2-0)
+ifeq ($(filter 1.2-0 1.3-0,$(SIGNOFF_RELEASE)-$(SIGNOFF_RELEASE_1_0)),)
 SIGNOFF_PARTS += \
 	"slice sign-off|$(call SIGNOFF_WHOLE,avc_slice)"
 endif
@@ -60,7 +61,7 @@ SIGNOFF_PARTS += \
 	"reset, RTL|$(MAKE) eco-reset-x-rtl" \
 	"reset, netlist|$(MAKE) eco-reset-x-netlist eco-reset-x-selftest" \
 	"hand-off views|$(MAKE) eco-handoff eco-handoff-selftest eco-handoff-sdc-check eco-handoff-sdc-selftest"
-else
+else ifeq ($(SIGNOFF_RELEASE),1.2)
 SIGNOFF_PARTS += \
 	"rebuilt 1.0 and 1.1|$(MAKE) rebuild-digests rebuild-digests-selftest" \
 	"slice layout 1.2|$(MAKE) pwr1-src slice-pwr1-gds slice-pwr1-views slice-pwr1-memory-clocks slice-pwr1-image slice-pwr1-lef-check slice-pwr1-lef-check-selftest" \
@@ -81,6 +82,28 @@ SIGNOFF_PARTS += \
 	"reset, netlist|$(MAKE) pwr1-reset-x-netlist pwr1-reset-x-selftest" \
 	"power by part|$(MAKE) power-release12 power-compare-selftest POWER_RELEASE12_SLICE=$(SIGNOFF_OUT)/avc_slice_pwr1 POWER_RELEASE12_TOP=$(SIGNOFF_OUT)/avc_top_pwr1 POWER_RELEASE12_OUT=$(SIGNOFF_OUT)" \
 	"hand-off views|$(MAKE) pwr1-handoff pwr1-handoff-selftest pwr1-handoff-sdc-check pwr1-handoff-sdc-selftest"
+else
+SIGNOFF_PARTS += \
+	"layouts 1.2|$(MAKE) pwr1-src slice-pwr1-gds slice-pwr1-views top-pwr1-final" \
+	"rebuilt 1.0 to 1.2|$(MAKE) rebuild-digests-12 rebuild-digests-selftest" \
+	"slice layout 1.3|$(MAKE) fix1-src slice-fix1-gds slice-fix1-views slice-fix1-memory-clocks slice-fix1-image slice-fix1-lef-check slice-fix1-lef-check-selftest" \
+	"new tests 1.3|$(MAKE) fix1-tests" \
+	"memory gates|$(MAKE) fix1-memory-gates fix1-memory-gates-selftest" \
+	"slice sign-off 1.3|$(call SIGNOFF_WHOLE,avc_slice_fix1)" \
+	"gate paths 1.3|$(MAKE) slice-fix1-gate-paths" \
+	"top layout 1.3|$(MAKE) top-fix1-final top-fix1-gds top-fix1-image" \
+	"parasitics 1.3|$(SIGNOFF) run signoff/avc_top_fix1.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(FIX1_PRE_OUT)" \
+	"budgets first 1.3|$(MAKE) fix1-slice-budgets FIX1_SIGNOFF_OUT=$(FIX1_PRE_OUT) FIX1_CHECKS=$(FIX1_TOP_BUILD)/checks_first" \
+	"top sign-off 1.3|$(call SIGNOFF_WHOLE,avc_top_fix1)" \
+	"flat timing|$(MAKE) fix1-flat-timing" \
+	"slice budgets|$(MAKE) fix1-slice-budgets" \
+	"clock skew|$(MAKE) fix1-clock-skew" \
+	"design targets|$(MAKE) fix1-design-targets" \
+	"slice scan shift|$(MAKE) fix1-scan-shift-slice" \
+	"top scan shift|$(MAKE) fix1-scan-shift fix1-scan-selftest" \
+	"reset, RTL|$(MAKE) fix1-reset-x-rtl" \
+	"reset, netlist|$(MAKE) fix1-reset-x-netlist fix1-reset-x-selftest" \
+	"hand-off views|$(MAKE) fix1-handoff fix1-handoff-selftest fix1-handoff-sdc-check fix1-handoff-sdc-selftest"
 endif
 
 .PHONY: signoff

@@ -16,6 +16,29 @@ avc_slice,setup_slack_ns,0.028511
 avc_slice,synth_cells,23783
 avc_slice,timed_endpoints,23410
 avc_slice,wire_length_um,247213
+avc_slice-fix1,bench_checks_per_cycle,2
+avc_slice-fix1,bench_hit_latency_cycles,9
+avc_slice-fix1,bench_hold_restart_edges,45
+avc_slice-fix1,bench_hold_restart_ns,40.044
+avc_slice-fix1,bench_hold_stop_edges,45
+avc_slice-fix1,bench_hold_stop_ns,40.832
+avc_slice-fix1,bench_shootdown_cycles,529
+avc_slice-fix1,bench_workload_window_end_ns,7677.4
+avc_slice-fix1,bench_workload_window_start_ns,2223.4
+avc_slice-fix1,cell_area_um2,4441.49
+avc_slice-fix1,core_area_um2,16185.9
+avc_slice-fix1,die_area_um2,16434.1
+avc_slice-fix1,excepted_endpoints,0
+avc_slice-fix1,exceptions,2
+avc_slice-fix1,hold_slack_ns,0.006739
+avc_slice-fix1,memory_model_power_mw,2.90622
+avc_slice-fix1,period_ns,0.909
+avc_slice-fix1,power_mw,18.8137
+avc_slice-fix1,power_outside_memories_mw,3.90745
+avc_slice-fix1,setup_slack_ns,0.028527
+avc_slice-fix1,synth_cells,23238
+avc_slice-fix1,timed_endpoints,23524
+avc_slice-fix1,wire_length_um,251400
 avc_slice-pwr1,bench_checks_per_cycle,2
 avc_slice-pwr1,bench_hit_latency_cycles,9
 avc_slice-pwr1,bench_hold_restart_edges,45
