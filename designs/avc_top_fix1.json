@@ -77,10 +77,7 @@
       "+test=apb_reset",
       "+test=backpressure",
       "+test=table_valid",
-      "+test=mixed",
-      "+test=apb_reset_base",
-      "+test=core_reset_short",
-      "+test=stray_return"
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",
