@@ -104,6 +104,29 @@ avc_top-eco1,setup_slack_ns,0.037507
 avc_top-eco1,synth_cells,16389
 avc_top-eco1,timed_endpoints,40047
 avc_top-eco1,wire_length_um,735163
+avc_top-fix1,bench_checks_per_cycle,2
+avc_top-fix1,bench_hit_latency_cycles,9
+avc_top-fix1,bench_hold_restart_edges,45
+avc_top-fix1,bench_hold_restart_ns,40.044
+avc_top-fix1,bench_hold_stop_edges,45
+avc_top-fix1,bench_hold_stop_ns,40.832
+avc_top-fix1,bench_shootdown_cycles,529
+avc_top-fix1,bench_workload_window_end_ns,7677.4
+avc_top-fix1,bench_workload_window_start_ns,2223.4
+avc_top-fix1,cell_area_um2,4273.75
+avc_top-fix1,checks_per_ns,2.20022
+avc_top-fix1,core_area_um2,36846.9
+avc_top-fix1,die_area_um2,181939
+avc_top-fix1,excepted_endpoints,7527
+avc_top-fix1,exceptions,11
+avc_top-fix1,hold_slack_ns,0.007278
+avc_top-fix1,max_delays_ns,0.909
+avc_top-fix1,period_ns,0.909
+avc_top-fix1,power_mw,167.276
+avc_top-fix1,setup_slack_ns,0.036772
+avc_top-fix1,synth_cells,16507
+avc_top-fix1,timed_endpoints,40082
+avc_top-fix1,wire_length_um,738080
 avc_top-pwr1,bench_checks_per_cycle,2
 avc_top-pwr1,bench_hit_latency_cycles,9
 avc_top-pwr1,bench_hold_restart_edges,45
