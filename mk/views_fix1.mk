@@ -9,8 +9,9 @@ $(SLICE_FIX1_BUILD)/views/avc_slice.spef: $(SLICE_FIX1_STAMPS)/parasitics.sum
 # Build release 1.0's hand-off targets again on the release 1.3 top, with the release 1.3
 # slice in place of release 1.0's. The top's views go to its build folder, and the tables
 # come from the timing sessions of top_fix1_checks.mk, which must have read the same
-# FIX1_SIGNOFF_OUT. The top's tree is release 1.1's with the new flip-flops on its leaves, so its resolved
-# constraints are listed with release 1.1's bound.
+# FIX1_SIGNOFF_OUT. No one register's clock arrival matches the mean-arrival pick within 1 ps at
+# every corner: the top's resolved constraints differ by up to 1.34 ps at SS in both modes and
+# the slice's by up to 1.08 ps in func mode at FF, so they are listed with bounds of 1.4 and 1.2 ps.
 FIX1_HANDOFF := $(BUILD)/handoff_fix1
 FIX1_HANDOFF_SLICE_VIEWS = $(FIX1_SLICE_GDS) $(FIX1_SLICE_LEF) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(FIX1_SLICE_DIR)/views/avc_slice_$(corner).lib)
@@ -19,7 +20,7 @@ FIX1_HANDOFF_RUN = $(FIX1_TIMING) HANDOFF=$(FIX1_HANDOFF) HANDOFF_TOP_BUILD=$(FI
 	HANDOFF_SLICE_VIEWS=$(FIX1_SLICE_DIR)/views HANDOFF_SLICE_LEF=$(FIX1_SLICE_LEF) \
 	HANDOFF_SLICE_LIB_SLOW=$(FIX1_SLICE_LIB_SLOW) HANDOFF_SLICE_LIB_FAST=$(FIX1_SLICE_LIB_FAST) \
 	HANDOFF_SLICE_CLOCK_REPORT=$(FIX1_SLICE_CLOCK_REPORT) \
-	HANDOFF_SDC_TOP_BOUND=1.2
+	HANDOFF_SDC_TOP_BOUND=1.4 HANDOFF_SDC_SLICE_FUNC_BOUND=1.2
 
 .PHONY: fix1-handoff fix1-handoff-selftest fix1-handoff-sdc-check fix1-handoff-sdc-selftest
 fix1-handoff:

@@ -7,7 +7,11 @@ HANDOFF_SDC_TOLERANCE := 1.0
 
 # The slice's shift mode differs by up to 1.07 ps: no register's early and late
 # arrival lies within 1 ps of the mean-arrival pick at SS, TT and FF alike
-HANDOFF_SDC_LISTED_avc_slice := --listed shift 1.2 \"no one register matches the mean-arrival pick within 1 ps at every corner\"
+# Release 1.3's slice differs by up to 1.08 ps in func mode at FF for the same reason; a
+# setting of its hand-off (views_fix1.mk) lists that mode with its bound
+HANDOFF_SDC_SLICE_FUNC_BOUND ?=
+HANDOFF_SDC_LISTED_avc_slice := --listed shift 1.2 \"no one register matches the mean-arrival pick within 1 ps at every corner\" \
+	$(if $(HANDOFF_SDC_SLICE_FUNC_BOUND),--listed func $(HANDOFF_SDC_SLICE_FUNC_BOUND) \"no one register matches the mean-arrival pick within 1 ps at every corner\")
 
 # Release 1.1's top differs by up to 1.06 ps in both modes for the same reason, at clk's SS
 # pick; a setting of its hand-off (views_eco.mk) lists both modes with their bound
