@@ -10,6 +10,44 @@ on the north. It also carries the memory controller's 576-bit read-return
 bus from south to north. The ports and their behaviour are given in the
 interface specification.
 
+Release 1.3
+-----------
+
+Release 1.3 repairs four defects at the block's ports and keeps the
+block's abstract. The outline, ports, pins, pin order and bump pads are
+release 1.2's, the slice's LEF is release 1.0's byte for byte, and no cell
+of the top moved. What changes for the chip is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Behaviour
+     - An APB reset alone no longer loads a table base of 0 into the core,
+       so requests accepted before it are fetched from the programmed
+       table. Each slice sends its fetches in round-robin order. A fetch
+       return with no fetch request transfer outstanding is dropped.
+   * - Status and counter reads
+     - ``STATUS[3]`` reads 1 from every core reset to the end of the
+       initialization walk (section Resets). A counter read that starts in
+       that time completes at once with ``apb_pslverr`` and data 0, where
+       release 1.2 held it with wait states until the walk had ended.
+   * - Liberty and power
+     - New slice and top timing views. The block draws 167.28 mW on the
+       workload (release 1.2: 166.45 mW).
+   * - Clocks
+     - Skew across levels is 54.3 ps at SS and 30.8 ps at FF (release 1.2:
+       54.1 and 27.3 ps), and the block's clock latency at its pin is
+       unchanged.
+   * - Scan
+     - Chains 0 to 7 have 5,594 flops and chain 8 has 6,733 (section Scan
+       chains). Every chain keeps its polarity.
+   * - Views
+     - ``make fix1-handoff`` writes the package of release 1.3 in
+       ``build/handoff_fix1``.
+
 Release 1.2
 -----------
 
@@ -452,7 +490,10 @@ may also be applied alone, in mid-traffic:
    * - ``apb_presetn`` alone
      - Returns ``CTRL``, ``TABLE_BASE`` and ``ERR_INJECT`` to 0. Once the
        APB domain leaves reset, the core loads ``TABLE_VALID`` 0 and closes
-       the request ports. Accepted requests are answered, shootdowns
+       the request ports. It also loads ``ERR_INJECT`` 0, so an injection
+       stops, and keeps the table base until you set ``TABLE_VALID`` again,
+       so accepted requests are fetched from the programmed table. Accepted
+       requests are answered, shootdowns
        complete, and the counters keep their values. A counter read in
        progress is abandoned.
      - Program the table again (section Table programming), which runs a
@@ -461,8 +502,10 @@ may also be applied alone, in mid-traffic:
      - Both of the above, as at power-up.
      - Reset the fetch front end with ``rst_n`` and program the table.
 
-While the core is in reset, ``STATUS[3]`` reads 1 and a counter read
-completes at once with ``apb_pslverr`` and data 0. The interface
+While the core is in reset or initializing, ``STATUS[3]`` reads 1 and a
+counter read completes at once with ``apb_pslverr`` and data 0. Every core
+reset shows there, the shortest included, so a 1 tells you that the
+counters restarted. The interface
 specification, section Resets, gives the behaviour at the ports in full.
 In test mode the block takes both resets straight from their pins.
 
@@ -493,7 +536,9 @@ While ``TABLE_VALID`` is 1, a write to ``TABLE_BASE_LO`` or
 second write of 1 to ``CTRL`` has no effect. To move the table, write 0 to
 ``CTRL``, wait until ``STATUS[2]`` shows the block drained, write the base
 and set ``TABLE_VALID`` again. Every rise runs its own full clear, so no
-chunk of the old table survives it. A request still in flight when the base
+chunk of the old table survives it. A rise runs its clear only if the core
+has loaded the 0 before it, so write 1 no sooner than four ``apb_pclk`` and
+four ``clk`` cycles after the transfer that wrote 0. A request still in flight when the base
 changes may be answered from either table. A core reset alone needs none of
 this, because the core reloads the programmed values and its
 initialization walk stands in for the clear.
@@ -540,13 +585,13 @@ chain crosses between the two clocks.
      - ``scan_out``
    * - 0 to 7
      - ``clk``
-     - 5,570 each
+     - 5,594 each (5,570 before release 1.3)
      - Chain ``k`` runs through the four chains of ``u_slice<k>`` in
-       series (1,392, 1,393, 1,392 and 1,393 flops)
+       series (1,398, 1,399, 1,398 and 1,399 flops)
      - As shifted in
    * - 8
      - ``clk``
-     - 6,726 (6,725 in release 1.0)
+     - 6,733 (6,726 in releases 1.1 and 1.2, 6,725 in release 1.0)
      - The top's ``clk`` domain, the two pass-through rows included
      - Inverted
    * - 9
@@ -557,23 +602,27 @@ chain crosses between the two clocks.
 
 The lengths were measured by the scan shift simulation on the routed
 netlists (``make scan-shift-top`` on S15 and T19 for release 1.0, ``make
-eco-scan-shift`` on the ECO's top for release 1.1). It shifts a random
-stream through every chain and found each stream at ``scan_out`` after
-exactly the chain's length in cycles, 51,446 scan flops in all in release
-1.0 and 51,449 in release 1.1. Chains 8 and 9 have an odd number of
+eco-scan-shift`` on the ECO's top for release 1.1, ``make fix1-scan-shift``
+for release 1.3). It shifts a random stream through every chain and found
+each stream at ``scan_out`` after exactly the chain's length in cycles,
+51,446 scan flops in all in release 1.0, 51,449 in releases 1.1 and 1.2
+and 51,648 in release 1.3. Chains 8 and 9 have an odd number of
 inverting links, so their ``scan_out`` gives the complement of the bits
 shifted in. Each scan flop passes the chain on from its inverting output,
 so a chain's polarity follows the number of flops and inverters on it. In
 release 1.1 the core's copy of ``COUNT_HOLD`` joins chain 8 with one
 inverter after it, and the two APB flops of the hold join chain 9, so both
-chains keep release 1.0's polarity. ``make eco-scan-shift`` holds every chain to this table, and its
-self-test (``make eco-scan-selftest``) sees it fail against release 1.0's
-lengths and on a copy in which that inverter is a buffer.
+chains keep release 1.0's polarity. In release 1.3 each slice adds 24 flops
+to its chains, and the table reader's seven new flops join chain 8 with one
+more inverter after them, so every chain keeps its polarity. ``make
+fix1-scan-shift`` holds every chain to this table, and its self-test
+(``make fix1-scan-selftest``) sees it fail against release 1.2's lengths
+and on a slice with one flop of a chain out of shift.
 
 To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``apb_presetn`` at
 1, and run ``clk`` and ``apb_pclk`` in phase at 100 MHz from the tester's
-shift clock. The longest chain takes 6,726 cycles (6,725 in release 1.0),
-67.3 us for each load.
+shift clock. The longest chain takes 6,733 cycles (6,726 in releases 1.1
+and 1.2), 67.3 us for each load.
 The shift constraints do not hold ``scan_en``, so they time the capture
 paths at 10 ns as well as the shift. No capture at speed was timed.
 ``test_mode`` is static and must be held at 0 in functional operation.

@@ -270,7 +270,8 @@ The registers sit in the ``apb_pclk`` domain at word-aligned byte offsets.
      - n/a
      - ``[0]`` ports open, ``[1]`` shootdown or clear running or
        pending, ``[2]`` drained (no request between acceptance and
-       response, no fetch in flight), ``[3]`` core in reset
+       response, no fetch in flight), ``[3]`` core in reset or
+       initializing
    * - 0x010
      - ``ERR_INJECT``
      - RW
@@ -295,12 +296,12 @@ The registers sit in the ``apb_pclk`` domain at word-aligned byte offsets.
      - ``CNT_FILL_CORRECTED``
      - RO
      - 0
-     - Fetch returns with a corrected error
+     - Fetch returns with a corrected error, dropped returns included
    * - 0x030
      - ``CNT_FILL_UNCORRECTABLE``
      - RO
      - 0
-     - Fetch returns with an uncorrectable error
+     - Fetch returns with an uncorrectable error, dropped returns included
    * - 0x034
      - ``CNT_MISSES``
      - RO
@@ -331,11 +332,13 @@ The counters are 32 bits wide and wrap. They count in the core domain, are
 reset by ``rst_n`` only, and add the events of every slice, several in one
 cycle included. A way-word or parity error counts once for each lookup that
 finds it, even when that lookup serves two requests. A counter read holds
-``apb_pready`` low until the value has crossed from the core, and after a
-core reset it also waits for the end of the initialization walk. While the
-core is in reset, a counter read completes at once with ``apb_pslverr`` and
-data 0, and so does a counter read that was waiting when the core reset
-began. A counter read that starts while a configuration write is still on
+``apb_pready`` low until the value has crossed from the core. A counter
+read that starts while ``STATUS[3]`` reads 1 completes at once with
+``apb_pslverr`` and data 0, and so does a counter read that is waiting when
+``STATUS[3]`` turns to 1. ``STATUS[3]`` turns to 1 two to three
+``apb_pclk`` cycles after a core reset begins and reads 1 until two to three
+``apb_pclk`` cycles after the initialization walk has ended, so every core
+reset shows, the shortest included. A counter read that starts while a configuration write is still on
 its way to the core also waits, as described below. Every other access
 completes without wait states.
 
@@ -545,7 +548,8 @@ has reached the core flips the chosen bit of the installed way's word or
 chunk. Only a write of ``ERR_INJECT`` arms it, never the reload after a
 core reset. In stuck mode, every write of the chosen way's word or chunk forces
 the bit to 1 while the enable is set, the writes of scrubs and of the
-shootdown walk included. Every later lookup of a set written in that time
+shootdown walk included. After a core reset the initialization walk may
+force the bit into some, all or none of the sets. Every later lookup of a set written in that time
 then misses and is answered from a fetch. Clearing the enable stops both
 modes.
 
@@ -584,8 +588,8 @@ Resets
        synchronizer beside the ports of each edge. Accepted requests are
        never answered, outstanding fetches are abandoned, and a shootdown
        in progress gets no ``shootdown_done``, so the fabric manager must
-       issue it again. The counters restart from 0, and ``STATUS`` shows
-       the core in reset. The APB registers keep their values, and the core
+       issue it again. The counters restart from 0, and ``STATUS[3]``
+       reads 1 until the initialization walk has ended. The APB registers keep their values, and the core
        reloads ``COUNT_HOLD`` with the rest of the configuration, so a hold
        that was set stays set and the counters stay at 0 under it.
    * - ``apb_presetn`` alone
@@ -593,7 +597,10 @@ Resets
        copy until the APB domain leaves reset and then loads
        ``TABLE_VALID`` 0 and closes the request ports. It loads
        ``COUNT_HOLD`` 0 at the same time, so the counters count again.
-       Accepted requests are answered, shootdowns complete, and the
+       It also loads ``ERR_INJECT`` 0, so an injection stops. It keeps its
+       ``TABLE_BASE`` until a copy that sets ``TABLE_VALID`` arrives, so
+       every accepted request is fetched from the table it was accepted
+       under. Accepted requests are answered, shootdowns complete, and the
        counters keep their values.
        A counter read in progress is abandoned.
 

@@ -259,7 +259,12 @@ chunk that has no live owner, the older one owns the fetch and the younger
 parks on the entry that the older one writes at the same edge, so
 ``miss_entry`` names the older lane's entry. A parked entry records its owner's index, and a fill answers exactly the
 entries that point at its owner. An owner is freed only after its own
-return, and never at an edge at which a lookup parks on it.
+return, and never at an edge at which a lookup parks on it. A slice sends
+its waiting fetches in round-robin order of their entries: each fetch goes
+to the lowest waiting entry above the entry sent last, and when no entry
+above it waits, the slice starts again from the lowest waiting entry one
+cycle later. A waiting fetch therefore has at most ``MERGE_ENTRIES`` - 1
+fetches of its slice sent ahead of it.
 
 A fill is checked and corrected in the top by the (72,64) code and broadcast
 to all slices. The owning slice answers the requests parked on it one a
@@ -401,7 +406,9 @@ Top units
 
 The owner FIFO bounds the outstanding fetches to 32. Each slice may have two
 fetch requests waiting in the miss arbiter, and it starts with two miss
-credits after reset.
+credits after reset. The table reader counts fetch request transfers at the
+port that have not returned, and a return that finds the count at 0 is
+dropped without taking an owner.
 
 Counters of errors and events count in the core domain, because events
 arrive in consecutive core cycles, up to eight at once for one counter. They
@@ -591,9 +598,10 @@ one response a cycle per channel, and a held ``rsp_ready`` fills the
 collector and then the slice queues behind it.
 
 Misses lower the rate only when they fill the merge buffer, because a slice
-issues no lookup, a hit included, without a free merge entry. A stream of
-hits keeps about six entries reserved in flight, so two checks a cycle hold
-while no more than ``MERGE_ENTRIES`` - 6 entries are parked.
+issues no lookup, a hit included, without a free merge entry. A slice that
+looks up a pair every cycle keeps eight entries reserved, so one chunk
+streamed on both channels keeps two checks a cycle while no more than
+``MERGE_ENTRIES`` - 8 entries of its slice are in use, owners included.
 ``MERGE_ENTRIES`` therefore sets how long a burst of misses a slice can
 absorb while it keeps answering hits, and no other figure of the block
 depends on it. It may be set from 8 to 24. A trial synthesis of the slice
