@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 repairs four defects at the block's ports, which releases 1.0
+to 1.2 share, and adds nothing else:
+
+- After an APB reset alone the core keeps its table base until a copy
+  that sets ``TABLE_VALID`` arrives, so requests accepted before the reset
+  are fetched from the programmed table, not from address 0.
+- Each slice sends its waiting fetches in round-robin order of its merge
+  entries, so no fetch waits while more than ``MERGE_ENTRIES`` - 1 later
+  ones of its slice go out.
+- ``STATUS[3]`` reads 1 from every core reset, the shortest included, to
+  the end of the initialization walk, and a counter read that starts or
+  waits in that time completes with ``apb_pslverr`` and data 0.
+- A fetch return with no fetch request transfer outstanding is dropped.
+
+The slice is hardened again inside release 1.0's abstract, and the top's
+repairs are a functional ECO of release 1.2's routed top, so no cell of the
+top moved (runs/release13.rst). Each repair has a run of the testbench that
+fails on release 1.2 and passes on release 1.3.
+
+Both levels say SIGNOFF PASS in whole sign-off runs with ``--record``,
+the top's frozen check against release 1.2's top and its goals included,
+and the project's checks and the hand-off passed on them. No release run of release 1.3 has ended yet, so no commit is named as its release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.3
+   * - Registers
+     - ``STATUS[3]`` means core in reset or initializing. No register,
+       field or reset value changes, and ``ID`` reads 0x41564302.
+   * - Layout
+     - Slice LEF equal to release 1.0's; 27,306 cells. The top's ECO
+       added 184 cells, removed 67 and moved none, and routed 431 nets
+       again.
+   * - Scan
+     - Chains 0 to 7 have 5,594 flops and chain 8 has 6,733; polarities
+       are kept.
+   * - Timing
+     - Slice setup +28.5 ps and hold +6.7 ps; top +36.8 and +7.3 ps; flat
+       setup +24.7 ps and hold +7.2 ps; closest slice budget +10.6 ps;
+       skew across levels 54.3 ps at SS
+   * - Power
+     - Slice 18.81 mW on the workload, 3.91 mW outside the memories; top
+       167.28 mW
+   * - Views
+     - ``make fix1-handoff`` writes the package of release 1.3 in
+       build/handoff_fix1
+   * - Open
+     - Slice mutants 15, 22 and 30 and control 99, and top mutant 15;
+       the hand-off constraints' listed differences of 1.34 ps (top) and
+       1.08 ps (slice); the testbench's apb_reset race
+       (runs/release12.rst)
+   * - Not checked
+     - As for release 1.2
+
 Release 1.2
 -----------
 

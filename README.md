@@ -8,6 +8,69 @@ three 256x128 SRAMs each) in four mirrored pairs around a spine, under the top `
 
 ![The routed top: eight slices in four mirrored pairs around the spine](doc/images/avc_top_routed.png)
 
+## Release 1.3
+
+Release 1.3 repairs four defects that tests at the block's ports found in releases 1.0 to 1.2, and
+adds nothing else. After an APB reset alone the core keeps the table base that its accepted
+requests were accepted under until a copy that sets `TABLE_VALID` arrives. Each slice sends its
+waiting fetches in round-robin order of its merge entries (specification, section Merge buffer).
+`STATUS[3]` reads 1 from every core reset, the shortest included, until the initialization walk
+ends, and a counter read that starts or waits in that time completes with `apb_pslverr` and data 0.
+A fetch return with no fetch request transfer outstanding is dropped. The RTL changes and one new
+testbench run for each defect are patches in fix1/, which make applies after those of releases
+1.1 and 1.2 (`make fix1-src`). `make fix1-tests` runs each new run on release 1.2's RTL, where it
+fails with its own message, and on release 1.3's, where it passes.
+
+The slice is hardened again with release 1.2's flow in build/avc_slice_fix1, and its LEF equals
+release 1.0's. The top's repairs are a functional ECO of release 1.2's routed top in
+build/avc_top_fix1, made by release 1.1's ECO stages: 184 cells added (151 by the patch, one scan
+inverter and 32 buffers of the repair), 67 dead gates removed, 12 resized, none moved and 431 nets
+rerouted. The scripts and patches of releases 1.1 and 1.2 stay part of that build, because each
+release starts from the layout of the one before. The runs are in runs/release13.rst.
+
+![The release 1.3 ECO's new cells on the routed top](doc/images/avc_top_fix1_cells.png)
+
+**Signed off in the working checkout:** `signoff run signoff/avc_slice_fix1.toml --record` says
+**SIGNOFF PASS** with 29 checks, and `signoff run signoff/avc_top_fix1.toml --record` says
+**SIGNOFF PASS** with 30 checks, among them `frozen` against release 1.2's top, `levels` and all
+eight goals. The project's checks passed on these runs: the new runs against both releases, flat
+timing, the slice budgets, clock skew across levels, the design targets, scan shift through the
+slice's four and the top's ten chains against release 1.3's table, the four-state reset check on
+RTL and netlist, the memory gate check, the gate enable paths and the hand-off package with its
+checks. No release run of release 1.3 has ended yet, so no commit is named as its release.
+
+**Open and listed:** the hand-off's resolved constraints differ from the project's by up to 1.34 ps
+at the top (SS, both modes) and 1.08 ps in the slice's func mode, because no one register's clock
+arrival matches the sign-off procedure's pick within 1 ps at every corner; they are listed with
+bounds of 1.4 and 1.2 ps. Mutants that the design benches do not catch: the slice's 15, 22 and 30
+and control 99, as in release 1.2, and the top's 15 (`walk_active` stuck at 0 where
+`u_slice1` starts an install). The locked testbench's apb_reset run still
+releases `apb_presetn` on an `apb_pclk` edge (runs/release12.rst), and its APB reset runs still let
+the scoreboard accept fetches from base 0; the new apb_reset_base run holds the repaired rule.
+Release 1.2 stays unsigned: its top equals release 1.1's, and the sign-off command's frozen check
+still refuses such a top (signoff/pending). **Not checked by any run:** as for release 1.2.
+
+| target | specification | release 1.3 | source | release 1.2 |
+|---|---|---|---|---|
+| clock at SS, slice | 909 ps | setup +28.5 ps, hold at FF +6.7 ps | slice run | +26.2 ps, +9.3 ps |
+| clock at SS, top | 909 ps | setup +36.8 ps, hold at FF +7.3 ps | top run | +37.5 ps, +6.1 ps |
+| flat timing | setup and hold met | setup +24.7 ps at SS, hold +7.2 ps at FF | `make fix1-flat-timing` | +28.6 ps, +6.3 ps |
+| slice port budgets | met in all eight placements | closest +10.6 ps (hold, miss_entry at u_slice4); setup +20.4 ps (inject_cfg at u_slice1) | `make fix1-slice-budgets` | +14.1 ps; +37.2 ps |
+| clock skew across levels | 100 ps | 54.3 ps at SS, 30.8 ps at FF | `make fix1-clock-skew` | 54.1, 27.3 ps |
+| IR drop | 0.5% slice, 2.5% top | 0.230%, 0.826% | slice run, top run | 0.198%, 0.821% |
+| slice power outside the memories | at most 3.97 mW | 3.91 mW | slice run, goals | 3.81 mW |
+| top power on the workload | at most 219.3 mW | 167.28 mW | top run, goals | 166.45 mW |
+| slice abstract | release 1.0's LEF | equal byte for byte, frozen passes | `make slice-fix1-lef-check`, slice run | same |
+| top | no cell moved, clock tree kept, at most 565 nets rerouted | 0 moved, 431 rerouted, clock tree kept but for the 7 new flops | top run, frozen and goals | not measured |
+| slice utilization | 53% | 54.00% routed | `make fix1-design-targets` | 53.91% |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice run, top run | same |
+| coverage | 90% of lines and branches | 100% lines, branches 99.2% and 99.3% | slice run, top run | same |
+
+Throughput (2.000 checks a cycle), hit latency (9 cycles), shootdown (529 cycles), pass-through (2
+stages on all 576 bits) and the counter hold latency (45 edges) are release 1.2's figures again,
+measured in the same runs. The scan chains are longer: 5,594 flops in chains 0 to 7 and 6,733 in
+chain 8, with every polarity kept.
+
 ## Release 1.2
 
 Release 1.2 lowers the slice's power without changing what any port or register shows. Each SRAM
@@ -188,12 +251,15 @@ is the top-level testbench of release 1.1 as the ECO run ran it. The last column
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels, on release 1.1's top and on both levels of release 1.2, the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks |
+| `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of release 1.3, the new runs of release 1.3 against release 1.2's RTL and its own (`make fix1-tests`), the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks. The function checks of releases 1.1 and 1.2 (`make ci-eco-function ci-pwr1-slice-function ci-pwr1-top-function`) left CI after commit 83e22c5, where they last passed |
 | `make bench` | every run of the top-level testbench in Verilator, as the sign-off command runs them; `BENCH_JSON=designs/avc_top_eco1.json` runs release 1.1's patched bench after `make eco-src` |
 | `make bench-slice` | the runs of the slice's own testbench |
 | `make slice-place`, `make top-place` | synthesis to placement of one level |
 | `make slice-gds`, `make top-gds` | the routed level and its GDS |
-| `make signoff` | the release run of release 1.2: release 1.0's slice and top and release 1.1's ECO to GDS, held to the routed files of release 1.1's release run (`make rebuild-digests`), the release 1.2 slice to GDS with its LEF check, the memory gate check, a whole sign-off run at the release bars on the release 1.2 slice and top, the project's own checks on that top, the power record by part and the hand-off with its checks; `SIGNOFF_RELEASE=1.1` runs release 1.1's release run instead, and `SIGNOFF_RELEASE_1_0=1` adds release 1.0's top sign-off and checks to either; `SIGNOFF_BARS=--record` runs the levels without the release bars and renews runs/signoff.csv |
+| `make signoff` | the release run of release 1.3: release 1.0's slice and top, release 1.1's ECO and release 1.2's slice and top to GDS, held to their routed files (`make rebuild-digests-12`), the release 1.3 slice to GDS with its LEF check, the new runs against both releases, the memory gate check, a whole sign-off run at the release bars on the release 1.3 slice, the release 1.3 ECO of the top to GDS and its whole sign-off run, the project's own checks on that top and the hand-off with its checks; `SIGNOFF_RELEASE=1.2` or `1.1` runs that release's release run instead, and `SIGNOFF_RELEASE_1_0=1` adds release 1.0's top sign-off and checks; `SIGNOFF_BARS=--record` runs the levels without the release bars and renews runs/signoff.csv |
+| `make slice-fix1-gds`, `make top-fix1-gds` | release 1.3: the patched copy of the sources (`make fix1-src`: eco/, pwr1/ and fix1/ patches in turn), the slice in build/avc_slice_fix1 and the top's ECO on release 1.2's routed top in build/avc_top_fix1 to GDS |
+| `make fix1-tests` | each run that release 1.3 adds, on release 1.2's RTL with the new testbench (it must fail) and on release 1.3's (it must pass) |
+| `make fix1-flat-timing`, `fix1-slice-budgets`, `fix1-clock-skew`, `fix1-design-targets`, `fix1-scan-shift`, `fix1-scan-shift-slice`, `fix1-reset-x-rtl`, `fix1-reset-x-netlist`, `fix1-memory-gates`, `slice-fix1-gate-paths`, `fix1-handoff` | the project's checks and the hand-off of release 1.3, from the sign-off outputs of both release 1.3 levels |
 | `make slice-pwr1-gds`, `make top-pwr1-gds` | release 1.2: the patched copy of the sources (`make pwr1-src`), the slice in build/avc_slice_pwr1 and the top in build/avc_top_pwr1 to GDS |
 | `make pwr1-flat-timing`, `pwr1-slice-budgets`, `pwr1-clock-skew`, `pwr1-design-targets`, `pwr1-scan-shift`, `pwr1-reset-x-rtl`, `pwr1-reset-x-netlist`, `pwr1-handoff` | the project's checks and the hand-off of release 1.2, from the sign-off outputs of both release 1.2 levels |
 | `make pwr1-memory-gates` | the top-level testbench's runs with a monitor in each slice that fails an access with its memory's clock gated |
