@@ -23,9 +23,11 @@ repairs are a functional ECO of release 1.2's routed top, so no cell of the
 top moved (runs/release13.rst). Each repair has a run of the testbench that
 fails on release 1.2 and passes on release 1.3.
 
-Both levels say SIGNOFF PASS in whole sign-off runs with ``--record``,
-the top's frozen check against release 1.2's top and its goals included,
-and the project's checks and the hand-off passed on them. No release run of release 1.3 has ended yet, so no commit is named as its release.
+Release 1.3 is commit a78a740. One ``make signoff`` in a clean clone of
+that commit passed every part in 1 hour 19 minutes: both levels say SIGNOFF
+PASS at ``--release``, the top's frozen check against release 1.2's top and
+its goals included, and the project's checks and the hand-off passed
+(runs/release13.rst, section Release run).
 
 .. list-table::
    :header-rows: 1

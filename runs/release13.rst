@@ -34,7 +34,7 @@ other entries ahead after it, and at least one fetch every 8 edges with two cred
 The slice bench instantiates 24 merge entries, the slice's own setting. The 12 earlier top runs and
 the slice's ownership and traffic runs pass on release 1.3 in the simulator and in Verilator.
 
-The runs below were made on 2026-12-23 in the working checkout, on a build folder rebuilt from the
+The runs below were made on 2026-12-23 and 24 in the working checkout (commits f88ab1e to a78a740), on a build folder rebuilt from the
 committed files on this machine (section Rebuild).
 
 .. csv-table:: Layout runs
@@ -162,6 +162,47 @@ and 1.2 ps (slice func), as the slice's shift mode was in release 1.0::
     handoff-sdc-check avc_slice: PASS, 2 listed
     LISTED  func SS: worst difference 1.34 ps, over 1.0 ps and within the listed 1.4 ps, ...
     handoff-sdc-check avc_top: PASS, 2 listed
+
+Release run
+-----------
+
+``make signoff`` in a clean clone of commit a78a740 beside the working checkout, with an empty
+build folder, 8 sign-off jobs and 4 layout threads, started at 00:24 on 2026-12-24 and took 1 hour
+19 minutes. Every part passed, as its summary shows::
+
+    slice layout       PASS      91 s
+    top layout 1.0     PASS     113 s
+    ECO layout         PASS     128 s
+    layouts 1.2        PASS     237 s
+    rebuilt 1.0 to 1.2 PASS       1 s
+    slice layout 1.3   PASS     186 s
+    new tests 1.3      PASS       4 s
+    memory gates       PASS      13 s
+    slice sign-off 1.3 PASS     709 s
+    gate paths 1.3     PASS       2 s
+    top layout 1.3     PASS     105 s
+    parasitics 1.3     PASS     236 s
+    budgets first 1.3  PASS      29 s
+    top sign-off 1.3   PASS    2148 s
+    flat timing        PASS      55 s
+    slice budgets      PASS      41 s
+    clock skew         PASS      44 s
+    design targets     PASS       8 s
+    slice scan shift   PASS       3 s
+    top scan shift     PASS      69 s
+    reset, RTL         PASS       1 s
+    reset, netlist     PASS      13 s
+    hand-off views     PASS     496 s
+
+The routed files of releases 1.0 to 1.2 matched runs/release12_routed.sha256, and the release 1.3
+slice's DEF (digest f58e7e91048e13af), netlist (0e3e58b58d3c906f) and LEF and the top's DEF and
+netlist came out equal to the working checkout's. The slice says SIGNOFF PASS at ``--release``
+with 30 checks (record 25 of 25), and the top with 31 (frozen, levels, goals 8 of 8, record 25 of
+25, DRC on 370 of 1,848 windows). The project's checks gave the figures of section Project checks
+again, and the clone was left unchanged, pictures included.
+
+A second DRC draw on the top's GDS in the working checkout, ``signoff run
+signoff/avc_top_fix1.toml --only drc --seed 2 -j 4``, passed on 370 other windows.
 
 Rebuild
 -------

@@ -30,14 +30,23 @@ release starts from the layout of the one before. The runs are in runs/release13
 
 ![The release 1.3 ECO's new cells on the routed top](doc/images/avc_top_fix1_cells.png)
 
-**Signed off in the working checkout:** `signoff run signoff/avc_slice_fix1.toml --record` says
-**SIGNOFF PASS** with 29 checks, and `signoff run signoff/avc_top_fix1.toml --record` says
-**SIGNOFF PASS** with 30 checks, among them `frozen` against release 1.2's top, `levels` and all
-eight goals. The project's checks passed on these runs: the new runs against both releases, flat
-timing, the slice budgets, clock skew across levels, the design targets, scan shift through the
-slice's four and the top's ten chains against release 1.3's table, the four-state reset check on
-RTL and netlist, the memory gate check, the gate enable paths and the hand-off package with its
-checks. No release run of release 1.3 has ended yet, so no commit is named as its release.
+Release 1.3 is commit a78a740. One `make signoff` in a clean clone of that commit, with an empty
+build folder (runs/release13.rst, section "Release run"), rebuilt releases 1.0 to 1.2 and held
+them to their routed files, hardened the release 1.3 slice, made the top's ECO to GDS, ran the
+sign-off command at the release bars on both levels with the locked limits compared, and ran the
+project's checks and the hand-off. Every part passed in 1 hour 19 minutes, and both the slice
+(`avc_slice-fix1`, 30 checks) and the top (`avc_top-fix1`, 31 checks) say **SIGNOFF PASS** at
+`--release`, their figures equal to those of the recorded runs. The layouts came out byte for byte
+as the working checkout's, and the clone was left unchanged, pictures included.
+
+**Signed off:** every check of the sign-off command at both levels, among them the top's `frozen`
+against release 1.2's top, `levels` and all eight goals, and the slice's `frozen` against release
+1.0's slice and its power goal; the new runs against both releases (`make fix1-tests`); flat timing
+across both levels; the slice budgets in all eight placements, judged before and after the top's
+run; clock skew across levels; the design targets; scan shift through the slice's four and the
+top's ten chains against release 1.3's table; the four-state reset check on RTL and netlist; the
+memory gate check; the gate enable paths; and the hand-off package with its checks. A second DRC
+draw on the top's GDS (`--only drc --seed 2`) passed on 370 other windows.
 
 **Open and listed:** the hand-off's resolved constraints differ from the project's by up to 1.34 ps
 at the top (SS, both modes) and 1.08 ps in the slice's func mode, because no one register's clock
