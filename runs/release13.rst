@@ -31,7 +31,11 @@ since its arrival with no miss_valid, more than 1000". The fairness run's bound 
 follows from the load, not from a design: at most 16 fetches ahead before an entry is taken and 23
 other entries ahead after it, and at least one fetch every 8 edges with two credits that come back
 12 edges after their ``miss_valid``. On release 1.3 the longest wait is 255 edges in every entry.
-The slice bench instantiates 24 merge entries, the slice's own setting. The 12 earlier top runs and
+The table itself fails on a bad input: given the repaired RTL in place of release 1.2's
+(``make fix1-tests FIX1_BEFORE=build/fix1/tests_selftest FIX1_TEST_PATCHES="eco/model.patch
+eco/rtl.patch eco/tb.patch pwr1/rtl.patch fix1/rtl.patch fix1/tb.patch"``), it marks all four runs
+"pass: WRONG" in the release 1.2 column and exits 1. The slice bench instantiates 24 merge
+entries, the slice's own setting. The 12 earlier top runs and
 the slice's ownership and traffic runs pass on release 1.3 in the simulator and in Verilator.
 
 The runs below were made on 2026-12-23 and 24 in the working checkout (commits f88ab1e to a78a740), on a build folder rebuilt from the
