@@ -260,11 +260,11 @@ parks on the entry that the older one writes at the same edge, so
 ``miss_entry`` names the older lane's entry. A parked entry records its owner's index, and a fill answers exactly the
 entries that point at its owner. An owner is freed only after its own
 return, and never at an edge at which a lookup parks on it. A slice sends
-its waiting fetches in round-robin order of their entries: each fetch goes
-to the lowest waiting entry above the entry sent last, and when no entry
-above it waits, the slice starts again from the lowest waiting entry one
-cycle later. A waiting fetch therefore has at most ``MERGE_ENTRIES`` - 1
-fetches of its slice sent ahead of it.
+its waiting fetches in round-robin order of their entries. Each fetch goes
+to the lowest waiting entry above the entry sent last. In a cycle in which
+no entry above it waits, no fetch is sent, and from the next cycle the
+slice starts again from the lowest waiting entry. A waiting fetch therefore
+has at most ``MERGE_ENTRIES`` - 1 fetches of its slice sent ahead of it.
 
 A fill is checked and corrected in the top by the (72,64) code and broadcast
 to all slices. The owning slice answers the requests parked on it one a
