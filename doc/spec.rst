@@ -265,10 +265,15 @@ to the lowest waiting entry above the entry sent last. In a cycle in which
 no entry above it waits, no fetch is sent, and from the next cycle the
 slice starts again from the lowest waiting entry. A waiting fetch therefore
 has at most ``MERGE_ENTRIES`` - 1 fetches of its slice sent ahead of it.
+Answers go in round-robin order as well: each goes to the lowest ready
+entry above the entry answered last, or in the same cycle to the lowest
+ready entry when none above it is ready, so a request whose chunk has
+returned has at most ``MERGE_ENTRIES`` - 1 answers of its slice ahead of
+it.
 
 A fill is checked and corrected in the top by the (72,64) code and broadcast
 to all slices. The owning slice answers the requests parked on it one a
-cycle, the lowest entry first. An answer takes its channel's output lane in
+cycle, in the round-robin order above. An answer takes its channel's output lane in
 a cycle in which no lookup response uses that lane, and an answer that has
 waited a cycle holds lookups from the queue back for one cycle. The fill
 stays matchable until its install and its answers are done, so a request
@@ -287,7 +292,12 @@ the lowest index, else the round-robin victim. The victim comes from a
 
 The read-modify-write sequencer serves repairs before installs and takes
 four cycles for each (read, wait for the read register, modify into the row
-copy registers, write). Lookups to other sets use the two middle cycles,
+copy registers, write). Filled owners are installed in round-robin
+order of their merge entries. Each install goes to the lowest filled owner
+above the entry installed last. In a cycle in which none above it waits,
+no install starts, and from the next cycle the sequencer starts again from
+the lowest filled owner, so a filled owner has at most ``MERGE_ENTRIES`` - 1
+installs of its slice ahead of it. Lookups to other sets use the two middle cycles,
 and a lookup to the set being written waits until the write is done. The
 sequencer starts no install while the shootdown walk is ready to start or
 running.
