@@ -23,6 +23,12 @@ set sram_clock_arrival {u_tag_ram 189.8 u_data_ram0 191.5 u_data_ram1 192.3}
 set sram_gate_cells {ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R
     ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set sram_gate_levels_up 2
+# Release 1.4's slice offers the gate one net above the leaf's parent only: on the
+# root net its enable path missed setup by 88 ps, and the repair of that path
+# made the registers' clocks 16 ps later on average
+if {[info exists ::env(SLICE_GATE_LEVELS_UP)]} {
+    set sram_gate_levels_up $::env(SLICE_GATE_LEVELS_UP)
+}
 set clock_tree_options {}
 # Leaf buffers of the register tree, weakest first, that a leaf may take in
 # place of a stronger master once the tree is built; the clock slew bound,
