@@ -40,7 +40,7 @@ fix2-tests: $(FIX2_SRC)/sources.sum $(FIX2_BEFORE_SRC)/sources.sum
 	$(call fix2_test_lists,$(FIX2_BEFORE)/tests/before,$(FIX2_BEFORE_SRC))
 	$(call fix2_test_lists,$(FIX2_BEFORE)/tests/after,$(FIX2_SRC))
 	@failed=0; \
-	printf '%-18s %-26s %-26s\n' run "release 1.3" "release 1.4"; \
+	printf '%-24s %-26s %-26s\n' run "release 1.3" "release 1.4"; \
 	for entry in $(FIX2_NEW_TESTS); do \
 		bench=$${entry%%|*}; rest=$${entry#*|}; name=$${rest%%|*}; message=$${rest#*|}; \
 		if [ $$bench = top ]; then root=avc_tb; else root=avc_slice_tb; fi; \
@@ -54,7 +54,7 @@ fix2-tests: $(FIX2_SRC)/sources.sum $(FIX2_BEFORE_SRC)/sources.sum
 		done; \
 		if [ $$before = fail ]; then b="fails, as it must"; else b="$$before: WRONG"; failed=$$((failed + 1)); fi; \
 		if [ $$after = pass ]; then a="passes"; else a="$$after: WRONG"; failed=$$((failed + 1)); fi; \
-		printf '%-18s %-26s %-26s\n' $$name "$$b" "$$a"; \
+		printf '%-24s %-26s %-26s\n' "$$name ($$bench)" "$$b" "$$a"; \
 	done; \
 	if [ $$failed -gt 0 ]; then echo "fix2 tests: FAIL, $$failed results wrong, logs in $(FIX2_BEFORE)/tests"; exit 1; fi; \
 	echo "fix2 tests: every new run fails on release 1.3 for its own reason and passes on release 1.4"
