@@ -7,15 +7,15 @@ CI_SLICE_BUILD = $(BUILD)/avc_slice
 CI_TOP_NETLIST = $(BUILD)/avc_top/synth/avc_top.v
 
 # Parts in four lanes side by side: the function checks of each level of
-# release 1.0 and of release 1.3, the new tests of release 1.3 against release
-# 1.2's design, and the layout with the checks that follow it, in the order they
-# need one another. Releases 1.1 and 1.2 keep their targets (eco-src, pwr1-src
-# and their sign-off configurations) outside CI.
+# release 1.0 and of release 1.4, the new tests of releases 1.3 and 1.4 against
+# the design of the release before, and the layout with the checks that follow
+# it, in the order they need one another. Releases 1.1 to 1.3 keep their targets
+# (eco-src, pwr1-src, fix1-src and their sign-off configurations) outside CI.
 CI_TOP_PARTS := top-function
-CI_SLICE_PARTS := slice-function fix1-slice-function
-CI_FIX1_PARTS := fix1-top-function fix1-tests
+CI_SLICE_PARTS := slice-function fix2-slice-function fix2-install
+CI_FIX_PARTS := fix2-top-function fix2-tests fix1-tests
 CI_LAYOUT_PARTS := slice-flow equiv slice-early top-synth top-early selftest
-CI_PARTS := $(CI_TOP_PARTS) $(CI_SLICE_PARTS) $(CI_FIX1_PARTS) $(CI_LAYOUT_PARTS)
+CI_PARTS := $(CI_TOP_PARTS) $(CI_SLICE_PARTS) $(CI_FIX_PARTS) $(CI_LAYOUT_PARTS)
 
 # Run each part of a lane as its own make, with its log, and note its
 # result and time
@@ -35,11 +35,11 @@ endef
 ci:
 	@rm -rf $(CI_BUILD)/logs $(CI_BUILD)/results
 	@mkdir -p $(CI_BUILD)/logs $(CI_BUILD)/results
-	@echo "ci: four lanes side by side, $(CI_THREADS) threads a tool: $(CI_TOP_PARTS) | $(CI_SLICE_PARTS) | $(CI_FIX1_PARTS) | $(CI_LAYOUT_PARTS)"
+	@echo "ci: four lanes side by side, $(CI_THREADS) threads a tool: $(CI_TOP_PARTS) | $(CI_SLICE_PARTS) | $(CI_FIX_PARTS) | $(CI_LAYOUT_PARTS)"
 	@start=$$(date +%s); \
 	{ $(call ci_lane,$(CI_TOP_PARTS)); } & \
 	{ $(call ci_lane,$(CI_SLICE_PARTS)); } & \
-	{ $(call ci_lane,$(CI_FIX1_PARTS)); } & \
+	{ $(call ci_lane,$(CI_FIX_PARTS)); } & \
 	$(call ci_lane,$(CI_LAYOUT_PARTS)); \
 	wait; \
 	echo "$$(($$(date +%s) - start))" > $(CI_BUILD)/results/wall
@@ -87,6 +87,26 @@ ci-fix1-slice-function ci-fix1-top-function: ci-fix1-%-function:
 	@$(CI_SUBMAKE) fix1-src
 	@$(SIGNOFF) run signoff/avc_$*_fix1.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
 		--out $(CI_BUILD)/fix1_$*_function && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+
+# Function of both levels of release 1.4 on their patched copy of the sources
+.PHONY: ci-fix2-slice-function ci-fix2-top-function
+ci-fix2-slice-function ci-fix2-top-function: ci-fix2-%-function:
+	@echo "$@: make fix2-src, then $(SIGNOFF) run signoff/avc_$*_fix2.toml --only lock,design,bench,coverage,mutants"
+	@$(CI_SUBMAKE) fix2-src
+	@$(SIGNOFF) run signoff/avc_$*_fix2.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+		--out $(CI_BUILD)/fix2_$*_function && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+
+# The tests that release 1.4 adds, against release 1.3's design and against its own
+.PHONY: ci-fix2-tests
+ci-fix2-tests:
+	@echo "$@: make fix2-tests"
+	@$(CI_SUBMAKE) fix2-tests && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+
+# The install order of release 1.4 against its bound, and release 1.3's RTL against it
+.PHONY: ci-fix2-install
+ci-fix2-install:
+	@echo "$@: make fix2-install-order fix2-install-order-selftest"
+	@$(CI_SUBMAKE) fix2-install-order fix2-install-order-selftest && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
 
 # The tests that release 1.3 adds, against release 1.2's design and against its own
 .PHONY: ci-fix1-tests
@@ -160,5 +180,6 @@ ci-selftest: $(CI_SLICE_BUILD)/4_global_place.odb
 	echo "$@: PASS"
 
 TARGETS += ci ci-top-function ci-slice-function ci-eco-function ci-pwr1-slice-function ci-pwr1-top-function \
-	ci-fix1-slice-function ci-fix1-top-function ci-fix1-tests ci-slice-flow ci-equiv ci-slice-early ci-top-synth \
+	ci-fix1-slice-function ci-fix1-top-function ci-fix1-tests ci-fix2-slice-function ci-fix2-top-function \
+	ci-fix2-tests ci-fix2-install ci-slice-flow ci-equiv ci-slice-early ci-top-synth \
 	ci-top-early ci-selftest

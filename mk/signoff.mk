@@ -10,17 +10,18 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_BARS ?= --release
 SIGNOFF_WHOLE = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_BARS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1)
 
-# Release 1.3 by default: release 1.0's slice and top, release 1.1's ECO and release 1.2's
-# slice and top are rebuilt and held to their routed files, then the release 1.3 slice is
-# hardened and signed off, the release 1.3 ECO patches release 1.2's top, and the top's
-# sign-off run and the project's checks follow. SIGNOFF_RELEASE=1.2 or 1.1 runs that
-# release's run instead. Release 1.0's top is signed off by its own release run;
-# SIGNOFF_RELEASE_1_0=1 adds its sign-off and project checks, about 80 minutes more.
-SIGNOFF_RELEASE ?= 1.3
+# Release 1.4 by default: release 1.0's slice and top, release 1.1's ECO, release 1.2's
+# slice and top and release 1.3's slice and ECO are rebuilt and held to their routed files,
+# then the release 1.4 slice is hardened and signed off, release 1.3's routed top takes it,
+# and the top's sign-off run and the project's checks follow. SIGNOFF_RELEASE=1.3, 1.2 or
+# 1.1 runs that release's run instead. Release 1.0's top is signed off by its own release
+# run; SIGNOFF_RELEASE_1_0=1 adds its sign-off and project checks, about 80 minutes more.
+SIGNOFF_RELEASE ?= 1.4
 SIGNOFF_RELEASE_1_0 ?= 0
 ECO_PRE_OUT := $(SIGNOFF_OUT)/avc_top_eco1_parasitics
 PWR1_PRE_OUT := $(SIGNOFF_OUT)/avc_top_pwr1_parasitics
 FIX1_PRE_OUT := $(SIGNOFF_OUT)/avc_top_fix1_parasitics
+FIX2_PRE_OUT := $(SIGNOFF_OUT)/avc_top_fix2_parasitics
 
 # Each part runs even when an earlier one fails; the summary lists them all. The list is
 # expanded when the rule runs, since it names folders that later make files define.
@@ -28,7 +29,7 @@ SIGNOFF_PARTS = \
 	"slice layout|$(MAKE) slice-gds slice-views slice-image slice-paths" \
 	"top layout 1.0|$(MAKE) top-gds top-images"
 # Release 1.0's slice is signed off where a top of release 1.0 or 1.1 is
-ifeq ($(filter 1.2-0 1.3-0,$(SIGNOFF_RELEASE)-$(SIGNOFF_RELEASE_1_0)),)
+ifeq ($(filter 1.2-0 1.3-0 1.4-0,$(SIGNOFF_RELEASE)-$(SIGNOFF_RELEASE_1_0)),)
 SIGNOFF_PARTS += \
 	"slice sign-off|$(call SIGNOFF_WHOLE,avc_slice)"
 endif
@@ -82,7 +83,7 @@ SIGNOFF_PARTS += \
 	"reset, netlist|$(MAKE) pwr1-reset-x-netlist pwr1-reset-x-selftest" \
 	"power by part|$(MAKE) power-release12 power-compare-selftest POWER_RELEASE12_SLICE=$(SIGNOFF_OUT)/avc_slice_pwr1 POWER_RELEASE12_TOP=$(SIGNOFF_OUT)/avc_top_pwr1 POWER_RELEASE12_OUT=$(SIGNOFF_OUT)" \
 	"hand-off views|$(MAKE) pwr1-handoff pwr1-handoff-selftest pwr1-handoff-sdc-check pwr1-handoff-sdc-selftest"
-else
+else ifeq ($(SIGNOFF_RELEASE),1.3)
 SIGNOFF_PARTS += \
 	"layouts 1.2|$(MAKE) pwr1-src slice-pwr1-gds slice-pwr1-views top-pwr1-final" \
 	"rebuilt 1.0 to 1.2|$(MAKE) rebuild-digests-12 rebuild-digests-selftest" \
@@ -104,6 +105,28 @@ SIGNOFF_PARTS += \
 	"reset, RTL|$(MAKE) fix1-reset-x-rtl" \
 	"reset, netlist|$(MAKE) fix1-reset-x-netlist fix1-reset-x-selftest" \
 	"hand-off views|$(MAKE) fix1-handoff fix1-handoff-selftest fix1-handoff-sdc-check fix1-handoff-sdc-selftest"
+else
+SIGNOFF_PARTS += \
+	"layouts 1.3|$(MAKE) pwr1-src slice-pwr1-gds slice-pwr1-views top-pwr1-final fix1-src slice-fix1-gds slice-fix1-views top-fix1-final" \
+	"rebuilt 1.0 to 1.3|$(MAKE) rebuild-digests-13 rebuild-digests-selftest" \
+	"slice layout 1.4|$(MAKE) fix2-src slice-fix2-gds slice-fix2-views slice-fix2-memory-clocks slice-fix2-image slice-fix2-lef-check slice-fix2-lef-check-selftest" \
+	"new tests 1.4|$(MAKE) fix2-tests fix2-install-order fix2-install-order-selftest" \
+	"memory gates|$(MAKE) fix2-memory-gates fix2-memory-gates-selftest" \
+	"slice sign-off 1.4|$(call SIGNOFF_WHOLE,avc_slice_fix2)" \
+	"gate paths 1.4|$(MAKE) slice-fix2-gate-paths" \
+	"top layout 1.4|$(MAKE) top-fix2-final top-fix2-gds top-fix2-compare top-fix2-compare-selftest" \
+	"parasitics 1.4|$(SIGNOFF) run signoff/avc_top_fix2.toml --only parasitics -j $(SIGNOFF_JOBS) --out $(FIX2_PRE_OUT)" \
+	"budgets first 1.4|$(MAKE) fix2-slice-budgets FIX2_SIGNOFF_OUT=$(FIX2_PRE_OUT) FIX2_CHECKS=$(FIX2_TOP_BUILD)/checks_first" \
+	"top sign-off 1.4|$(call SIGNOFF_WHOLE,avc_top_fix2)" \
+	"flat timing|$(MAKE) fix2-flat-timing" \
+	"slice budgets|$(MAKE) fix2-slice-budgets" \
+	"clock skew|$(MAKE) fix2-clock-skew" \
+	"design targets|$(MAKE) fix2-design-targets" \
+	"slice scan shift|$(MAKE) fix2-scan-shift-slice" \
+	"top scan shift|$(MAKE) fix2-scan-shift fix2-scan-selftest" \
+	"reset, RTL|$(MAKE) fix2-reset-x-rtl" \
+	"reset, netlist|$(MAKE) fix2-reset-x-netlist fix2-reset-x-selftest" \
+	"hand-off views|$(MAKE) fix2-handoff fix2-handoff-selftest fix2-handoff-sdc-check fix2-handoff-sdc-selftest"
 endif
 
 .PHONY: signoff

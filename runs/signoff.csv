@@ -39,6 +39,29 @@ avc_slice-fix1,setup_slack_ns,0.028527
 avc_slice-fix1,synth_cells,23238
 avc_slice-fix1,timed_endpoints,23524
 avc_slice-fix1,wire_length_um,251400
+avc_slice-fix2,bench_checks_per_cycle,2
+avc_slice-fix2,bench_hit_latency_cycles,9
+avc_slice-fix2,bench_hold_restart_edges,45
+avc_slice-fix2,bench_hold_restart_ns,40.041
+avc_slice-fix2,bench_hold_stop_edges,45
+avc_slice-fix2,bench_hold_stop_ns,40.832
+avc_slice-fix2,bench_shootdown_cycles,529
+avc_slice-fix2,bench_workload_window_end_ns,7677.4
+avc_slice-fix2,bench_workload_window_start_ns,2223.4
+avc_slice-fix2,cell_area_um2,4456.77
+avc_slice-fix2,core_area_um2,16185.9
+avc_slice-fix2,die_area_um2,16434.1
+avc_slice-fix2,excepted_endpoints,0
+avc_slice-fix2,exceptions,2
+avc_slice-fix2,hold_slack_ns,0.00774
+avc_slice-fix2,memory_model_power_mw,2.90596
+avc_slice-fix2,period_ns,0.909
+avc_slice-fix2,power_mw,18.711
+avc_slice-fix2,power_outside_memories_mw,3.805
+avc_slice-fix2,setup_slack_ns,0.022208
+avc_slice-fix2,synth_cells,23419
+avc_slice-fix2,timed_endpoints,23716
+avc_slice-fix2,wire_length_um,256636
 avc_slice-pwr1,bench_checks_per_cycle,2
 avc_slice-pwr1,bench_hit_latency_cycles,9
 avc_slice-pwr1,bench_hold_restart_edges,45
@@ -127,6 +150,29 @@ avc_top-fix1,setup_slack_ns,0.036772
 avc_top-fix1,synth_cells,16507
 avc_top-fix1,timed_endpoints,40082
 avc_top-fix1,wire_length_um,738080
+avc_top-fix2,bench_checks_per_cycle,2
+avc_top-fix2,bench_hit_latency_cycles,9
+avc_top-fix2,bench_hold_restart_edges,45
+avc_top-fix2,bench_hold_restart_ns,40.041
+avc_top-fix2,bench_hold_stop_edges,45
+avc_top-fix2,bench_hold_stop_ns,40.832
+avc_top-fix2,bench_shootdown_cycles,529
+avc_top-fix2,bench_workload_window_end_ns,7677.4
+avc_top-fix2,bench_workload_window_start_ns,2223.4
+avc_top-fix2,cell_area_um2,4273.75
+avc_top-fix2,checks_per_ns,2.20022
+avc_top-fix2,core_area_um2,36846.9
+avc_top-fix2,die_area_um2,181939
+avc_top-fix2,excepted_endpoints,7527
+avc_top-fix2,exceptions,11
+avc_top-fix2,hold_slack_ns,0.007278
+avc_top-fix2,max_delays_ns,0.909
+avc_top-fix2,period_ns,0.909
+avc_top-fix2,power_mw,166.455
+avc_top-fix2,setup_slack_ns,0.036772
+avc_top-fix2,synth_cells,16507
+avc_top-fix2,timed_endpoints,40082
+avc_top-fix2,wire_length_um,738080
 avc_top-pwr1,bench_checks_per_cycle,2
 avc_top-pwr1,bench_hit_latency_cycles,9
 avc_top-pwr1,bench_hold_restart_edges,45
