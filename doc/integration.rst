@@ -10,6 +10,41 @@ on the north. It also carries the memory controller's 576-bit read-return
 bus from south to north. The ports and their behaviour are given in the
 interface specification.
 
+Release 1.4
+-----------
+
+Release 1.4 repairs the answer order of the slices' merge buffers and
+keeps the block's abstract. The outline, ports, pins, pin order, bump pads
+and the top's own cells and wires are release 1.3's, and the slice's LEF
+is release 1.0's byte for byte. What changes for the chip is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.4 against release 1.3
+   * - Behaviour
+     - Each slice answers ready requests and installs filled chunks in
+       round-robin order of its merge entries, so no request whose chunk
+       has returned waits while more than ``MERGE_ENTRIES`` - 1 others of
+       its slice are answered. Answers still come one a cycle in a free
+       order (interface specification, section Ordering and collisions).
+   * - Liberty and power
+     - New slice and top timing views. The block draws 166.46 mW on the
+       workload (release 1.3: 167.28 mW).
+   * - Clocks
+     - The slice's registers are clocked 178.1 ps after its clock pin at SS
+       and 107.2 ps at FF on average (release 1.3: 172.5 and 103.2 ps).
+       Skew across levels is 55.9 ps at SS and 30.4 ps at FF, and the
+       block's clock latency at its pin is unchanged.
+   * - Scan
+     - Chains 0 to 7 have 5,642 flops (section Scan chains). Every chain
+       keeps its polarity.
+   * - Views
+     - ``make fix2-handoff`` writes the package of release 1.4 in
+       ``build/handoff_fix2``.
+
 Release 1.3
 -----------
 
@@ -585,9 +620,9 @@ chain crosses between the two clocks.
      - ``scan_out``
    * - 0 to 7
      - ``clk``
-     - 5,594 each (5,570 before release 1.3)
+     - 5,642 each (5,594 in release 1.3, 5,570 before)
      - Chain ``k`` runs through the four chains of ``u_slice<k>`` in
-       series (1,398, 1,399, 1,398 and 1,399 flops)
+       series (1,410, 1,411, 1,410 and 1,411 flops)
      - As shifted in
    * - 8
      - ``clk``
@@ -603,10 +638,11 @@ chain crosses between the two clocks.
 The lengths were measured by the scan shift simulation on the routed
 netlists (``make scan-shift-top`` on S15 and T19 for release 1.0, ``make
 eco-scan-shift`` on the ECO's top for release 1.1, ``make fix1-scan-shift``
-for release 1.3). It shifts a random stream through every chain and found
-each stream at ``scan_out`` after exactly the chain's length in cycles,
-51,446 scan flops in all in release 1.0, 51,449 in releases 1.1 and 1.2
-and 51,648 in release 1.3. Chains 8 and 9 have an odd number of
+for release 1.3, ``make fix2-scan-shift`` for release 1.4). It shifts a
+random stream through every chain and found each stream at ``scan_out``
+after exactly the chain's length in cycles, 51,446 scan flops in all in
+release 1.0, 51,449 in releases 1.1 and 1.2, 51,648 in release 1.3 and
+52,032 in release 1.4. Chains 8 and 9 have an odd number of
 inverting links, so their ``scan_out`` gives the complement of the bits
 shifted in. Each scan flop passes the chain on from its inverting output,
 so a chain's polarity follows the number of flops and inverters on it. In
@@ -614,10 +650,12 @@ release 1.1 the core's copy of ``COUNT_HOLD`` joins chain 8 with one
 inverter after it, and the two APB flops of the hold join chain 9, so both
 chains keep release 1.0's polarity. In release 1.3 each slice adds 24 flops
 to its chains, and the table reader's seven new flops join chain 8 with one
-more inverter after them, so every chain keeps its polarity. ``make
-fix1-scan-shift`` holds every chain to this table, and its self-test
-(``make fix1-scan-selftest``) sees it fail against release 1.2's lengths
-and on a slice with one flop of a chain out of shift.
+more inverter after them, so every chain keeps its polarity. In release
+1.4 each slice adds 48 flops to its chains, 12 to each of the four, and the
+top's chains 8 and 9 stay as they are. ``make fix2-scan-shift`` holds
+every chain to this table, and its self-test (``make fix2-scan-selftest``)
+sees it fail against release 1.3's lengths and on a slice with one flop of
+a chain out of shift.
 
 To shift, hold ``test_mode``, ``scan_en``, ``rst_n`` and ``apb_presetn`` at
 1, and run ``clk`` and ``apb_pclk`` in phase at 100 MHz from the tester's

@@ -1,6 +1,63 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 repairs one defect at the block's ports, which release 1.3
+has, and adds nothing else:
+
+- Each slice answers its ready requests in round-robin order of its merge
+  entries, so a request whose chunk has returned has at most
+  ``MERGE_ENTRIES`` - 1 answers of its slice ahead of it. Release 1.3
+  answered the lowest ready entry first, and under a steady load a request
+  could wait as long as the load lasted, and a shootdown with it.
+- Each slice installs its filled chunks in round-robin order as well, so a
+  filled chunk has at most ``MERGE_ENTRIES`` - 1 installs of its slice
+  ahead of it.
+
+The slice is hardened again inside release 1.0's abstract, and release
+1.3's routed top takes it without a change of its own cells or wires
+(runs/release14.rst). The new answer_fairness runs of both testbenches fail
+on release 1.3 and pass on release 1.4.
+
+Both levels' recorded whole sign-off runs say SIGNOFF PASS, the top's
+frozen check against release 1.2's top and its goals included, and the
+project's checks and the hand-off passed (runs/release14.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.4
+   * - Registers
+     - No register, field or reset value changes, and ``ID`` reads
+       0x41564302.
+   * - Layout
+     - Slice LEF equal to release 1.0's; 27,229 cells. The top's DEF and
+       netlist equal release 1.3's.
+   * - Scan
+     - Chains 0 to 7 have 5,642 flops; chains 8 and 9 are release 1.3's;
+       polarities are kept.
+   * - Timing
+     - Slice setup +22.2 ps and hold +7.7 ps; top +36.8 and +7.3 ps;
+       flat setup +30.8 ps and hold +7.2 ps; closest slice budget +15.4 ps;
+       skew across levels 55.9 ps at SS
+   * - Power
+     - Slice 18.71 mW on the workload, 3.80 mW outside the memories; top
+       166.46 mW
+   * - Views
+     - ``make fix2-handoff`` writes the package of release 1.4 in
+       build/handoff_fix2
+   * - Open
+     - Slice mutants 15, 22 and 25 and control 99, and top mutant 15; the
+       top's listed hand-off constraint difference of 1.34 ps; the
+       testbench's apb_reset race (runs/release12.rst)
+   * - Not checked
+     - As for release 1.2; the second-look order is bounded by reading the
+       RTL, not by a run
+
 Release 1.3
 -----------
 

@@ -8,7 +8,7 @@ it, where clocks are still ideal. Area is the standard-cell area without
 fill, taps and macros. Each run that decided something has its record in
 this folder, in the slice layout runs, the top layout runs, the sign-off runs,
 and the row update paths and IR drop, the release 1.1 ECO runs, the power by part of release 1.1
-(power_record.rst), the release 1.2 runs (release12.rst) and the release 1.3 runs (release13.rst). The file signoff.csv holds the main figures
+(power_record.rst), the release 1.2 runs (release12.rst), the release 1.3 runs (release13.rst) and the release 1.4 runs (release14.rst). The file signoff.csv holds the main figures
 of the last recorded whole sign-off run of each level; those of release 1.1's top (``avc_top-eco1``)
 come from two recorded runs of some checks each; the release run's record check found every
 figure that it records among them (the release 1.1 ECO runs). It is written by the sign-off command
@@ -47,6 +47,9 @@ smallest timing margins and their paths are in the margins record.
    "PWR2-T", "top", "GDS", "+28.2", "0", "+9.5", "0", "0", "4,263", "release 1.1's top with the PWR2 views: nothing to repair, DEF and netlist equal to ECO2's"
    "FIX1", "slice", "GDS", "+18.7", "0", "+6.6", "4", "0", "4,442", "release 1.3 slice: release 1.2's flow on the repaired RTL (round-robin fetch order), four one-track overflows allowed"
    "FIX1-T", "top", "GDS", "+21.6", "0", "+9.5", "0", "0", "4,272", "release 1.3 top: the repairs as an ECO of PWR2-T, 151 cells added, 67 removed, 0 moved"
+   "FIX2-A", "slice", "GDS", "+22.8", "0", "+4.3", "1", "0", "4,485", "two memory gates on the root net: enables -88 ps before repair, registers' mean clock 16 ps later than release 1.3's; not kept"
+   "FIX2", "slice", "GDS", "+20.8", "0", "+8.0", "1", "0", "4,457", "release 1.4 slice: release 1.2's flow on the repaired RTL (round-robin answers and installs), memory gates at most one net above the leaf's parent"
+   "FIX2-T", "top", "GDS", "+21.6", "0", "+9.5", "0", "0", "4,272", "release 1.4 top: FIX1-T with the FIX2 slice views, nothing to repair, DEF and netlist equal FIX1-T's"
 
 RTL freeze
 ----------

@@ -8,6 +8,72 @@ three 256x128 SRAMs each) in four mirrored pairs around a spine, under the top `
 
 ![The routed top: eight slices in four mirrored pairs around the spine](doc/images/avc_top_routed.png)
 
+## Release 1.4
+
+Release 1.4 repairs one defect that tests at the block's ports found in release 1.3, and adds
+nothing else. Each slice's merge buffer answers its ready requests in round-robin order of its
+entries, so a request whose chunk has returned has at most `MERGE_ENTRIES` - 1 answers of its slice
+ahead of it, and installs its filled chunks in the same kind of order (specification, sections
+Merge buffer and Fill install). Release 1.3 answered the lowest ready entry first, and under a
+steady load a request could wait for as long as the load lasted. The RTL change and the new runs
+are patches in fix2/, which make applies after those of releases 1.1 to 1.3 (`make fix2-src`).
+`make fix2-tests` runs the new answer_fairness runs of the top and slice testbenches on release
+1.3's RTL, where they fail, and on release 1.4's, where they pass. `make fix2-install-order` holds
+the install order to its bound with a monitor in every merge buffer and fails on release 1.3's RTL.
+
+The slice is hardened again with release 1.2's flow in build/avc_slice_fix2, with its memory clock
+gates kept at the leaf level of the tree, and its LEF equals release 1.0's. Release 1.3's routed top
+takes it in all eight places with nothing to repair, so the top's DEF and netlist are release
+1.3's (`make top-fix2-compare`). That top is release 1.3's functional ECO of release 1.2's top,
+which is release 1.1's ECO of release 1.0's top, so the scripts and patches of every earlier ECO
+are still part of the build and none was retired. The runs are in runs/release14.rst.
+
+![The routed release 1.4 slice](doc/images/avc_slice_fix2_routed.png)
+
+In the working checkout the slice's recorded whole sign-off run (`avc_slice-fix2`) says **SIGNOFF
+PASS** with 29 checks and the top's (`avc_top-fix2`) with 30, DRC on 370 of the top's 1,848
+windows among them; the release run is recorded in runs/release14.rst, section "Release run".
+
+**Signed off:** every check of the sign-off command at both levels, among them the top's `frozen`
+against release 1.2's top (the start of the ECO that the top still is), `levels` and all eight
+goals, and the slice's `frozen` against release 1.0's slice and its power goal; the new runs
+against both releases (`make fix2-tests`); the install order check; flat timing across both
+levels; the slice budgets in all eight placements, judged before and after the top's run; clock
+skew across levels; the design targets; scan shift through the slice's four and the top's ten
+chains against release 1.4's table; the four-state reset check on RTL and netlist; the memory
+gate check; the gate enable paths; and the hand-off package with its checks.
+
+**Open and listed:** the top's hand-off constraints differ from the project's by up to 1.34 ps at
+SS in both modes, as in release 1.3, listed with a bound of 1.4 ps (the slice's are within 1 ps
+again). Mutants that the design benches do not catch: the slice's 15 (`install_upper[0]` stuck at
+0, which only reorders installs), 22 (as in releases 1.2 and 1.3) and 25 (a parked-entry term of
+the owner release inverted for one entry, caught by the merge run in release 1.3's draw) and
+control 99, and the top's 15 (as in release 1.3). The second-look choice keeps its lowest-index
+priority, bounded by the reading in runs/release14.rst and measured by no run. The locked
+testbench's apb_reset race and its APB reset runs stay as in release 1.3. Release 1.2 stays
+unsigned (signoff/pending). **Not checked by any run:** as for release 1.2.
+
+| target | specification | release 1.4 | source | release 1.3 |
+|---|---|---|---|---|
+| clock at SS, slice | 909 ps | setup +22.2 ps, hold at FF +7.7 ps | slice run | +28.5 ps, +6.7 ps |
+| clock at SS, top | 909 ps | setup +36.8 ps, hold at FF +7.3 ps | top run | +36.8 ps, +7.3 ps |
+| flat timing | setup and hold met | setup +30.8 ps at SS, hold +7.2 ps at FF | `make fix2-flat-timing` | +24.7 ps, +7.2 ps |
+| slice port budgets | met in all eight placements | closest +15.4 ps (hold, miss_entry at u_slice4); setup +23.8 ps (fill_data at u_slice6) | `make fix2-slice-budgets` | +10.6 ps; +20.4 ps |
+| clock skew across levels | 100 ps | 55.9 ps at SS, 30.4 ps at FF | `make fix2-clock-skew` | 54.3, 30.8 ps |
+| IR drop | 0.5% slice, 2.5% top | 0.289%, 0.821% | slice run, top run | 0.230%, 0.826% |
+| slice power outside the memories | at most 3.97 mW | 3.80 mW | slice run, goals | 3.91 mW |
+| top power on the workload | at most 219.3 mW | 166.46 mW | top run, goals | 167.28 mW |
+| slice abstract | release 1.0's LEF | equal byte for byte, frozen passes | `make slice-fix2-lef-check`, slice run | same |
+| top | no cell moved, clock tree kept, at most 565 nets rerouted | DEF and netlist equal release 1.3's; against release 1.2's top 184 cells added, 67 removed, 12 resized, 0 moved, 431 nets rerouted (release 1.3's ECO) | `make top-fix2-compare`, top run, frozen and goals | 0 moved, 431 rerouted |
+| slice utilization | 53% | 54.10% routed | `make fix2-design-targets` | 54.00% |
+| mutants | 85% of 30, 70% of 20 in control | slice 27 of 30 and 19 of 20, top 29 of 30 and 20 of 20 | slice run, top run | same |
+| coverage | 90% of lines and branches | 100% lines, branches 99.2% and 99.3% | slice run, top run | 100%, 99.2% and 99.3% |
+
+Throughput (2.000 checks a cycle), hit latency (9 cycles), shootdown (529 cycles), pass-through (2
+stages on all 576 bits) and the counter hold latency (45 edges) are release 1.3's figures again,
+measured in the same runs. The scan chains are longer: 5,642 flops in chains 0 to 7, 52,032 in
+all, with every polarity kept.
+
 ## Release 1.3
 
 Release 1.3 repairs four defects that tests at the block's ports found in releases 1.0 to 1.2, and
@@ -260,12 +326,15 @@ is the top-level testbench of release 1.1 as the ECO run ran it. The last column
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of release 1.3, the new runs of release 1.3 against release 1.2's RTL and its own (`make fix1-tests`), the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks. The function checks of releases 1.1 and 1.2 (`make ci-eco-function ci-pwr1-slice-function ci-pwr1-top-function`) left CI after commit 83e22c5, where they last passed |
+| `make ci` | the test command of CI (`.ci/run`): the sign-off command's lock, design, bench, coverage and mutant checks at both levels of release 1.0 and of release 1.4, the new runs of releases 1.3 and 1.4 against the RTL of the release before and their own (`make fix1-tests fix2-tests`), the install order check with its self-test, the slice flow through global placement with its checks, equivalence of that netlist with the RTL, early sign-off of both levels and the floorplan checks. The function checks of releases 1.1 and 1.2 (`make ci-eco-function ci-pwr1-slice-function ci-pwr1-top-function`) left CI after commit 83e22c5, and those of release 1.3 (`make ci-fix1-slice-function ci-fix1-top-function`) after commit f71e783, where they last passed |
 | `make bench` | every run of the top-level testbench in Verilator, as the sign-off command runs them; `BENCH_JSON=designs/avc_top_eco1.json` runs release 1.1's patched bench after `make eco-src` |
 | `make bench-slice` | the runs of the slice's own testbench |
 | `make slice-place`, `make top-place` | synthesis to placement of one level |
 | `make slice-gds`, `make top-gds` | the routed level and its GDS |
-| `make signoff` | the release run of release 1.3: release 1.0's slice and top, release 1.1's ECO and release 1.2's slice and top to GDS, held to their routed files (`make rebuild-digests-12`), the release 1.3 slice to GDS with its LEF check, the new runs against both releases, the memory gate check, a whole sign-off run at the release bars on the release 1.3 slice, the release 1.3 ECO of the top to GDS and its whole sign-off run, the project's own checks on that top and the hand-off with its checks; `SIGNOFF_RELEASE=1.2` or `1.1` runs that release's release run instead, and `SIGNOFF_RELEASE_1_0=1` adds release 1.0's top sign-off and checks; `SIGNOFF_BARS=--record` runs the levels without the release bars and renews runs/signoff.csv |
+| `make signoff` | the release run of release 1.4: release 1.0's slice and top, release 1.1's ECO, release 1.2's slice and top and release 1.3's slice and top to GDS, held to their routed files (`make rebuild-digests-13`), the release 1.4 slice to GDS with its LEF check, the new runs against both releases and the install order check, the memory gate check, a whole sign-off run at the release bars on the release 1.4 slice, the release 1.4 top to GDS with its comparison against release 1.3's and its whole sign-off run, the project's own checks on that top and the hand-off with its checks; `SIGNOFF_RELEASE=1.3`, `1.2` or `1.1` runs that release's release run instead, and `SIGNOFF_RELEASE_1_0=1` adds release 1.0's top sign-off and checks; `SIGNOFF_BARS=--record` runs the levels without the release bars and renews runs/signoff.csv |
+| `make slice-fix2-gds`, `make top-fix2-gds` | release 1.4: the patched copy of the sources (`make fix2-src`: eco/, pwr1/, fix1/ and fix2/ patches in turn), the slice in build/avc_slice_fix2 and release 1.3's top with it in build/avc_top_fix2 to GDS; `make top-fix2-compare` holds that top's DEF and netlist to release 1.3's |
+| `make fix2-tests`, `make fix2-install-order` | each run that release 1.4 adds, on release 1.3's RTL with the new testbench (it must fail) and on release 1.4's (it must pass); the install order of every merge buffer in both testbenches against its bound, and `fix2-install-order-selftest` on release 1.3's RTL |
+| `make fix2-flat-timing`, `fix2-slice-budgets`, `fix2-clock-skew`, `fix2-design-targets`, `fix2-scan-shift`, `fix2-scan-shift-slice`, `fix2-reset-x-rtl`, `fix2-reset-x-netlist`, `fix2-memory-gates`, `slice-fix2-gate-paths`, `fix2-handoff` | the project's checks and the hand-off of release 1.4, from the sign-off outputs of both release 1.4 levels |
 | `make slice-fix1-gds`, `make top-fix1-gds` | release 1.3: the patched copy of the sources (`make fix1-src`: eco/, pwr1/ and fix1/ patches in turn), the slice in build/avc_slice_fix1 and the top's ECO on release 1.2's routed top in build/avc_top_fix1 to GDS |
 | `make fix1-tests` | each run that release 1.3 adds, on release 1.2's RTL with the new testbench (it must fail) and on release 1.3's (it must pass) |
 | `make fix1-flat-timing`, `fix1-slice-budgets`, `fix1-clock-skew`, `fix1-design-targets`, `fix1-scan-shift`, `fix1-scan-shift-slice`, `fix1-reset-x-rtl`, `fix1-reset-x-netlist`, `fix1-memory-gates`, `slice-fix1-gate-paths`, `fix1-handoff` | the project's checks and the hand-off of release 1.3, from the sign-off outputs of both release 1.3 levels |
