@@ -21,9 +21,11 @@ The slice is hardened again inside release 1.0's abstract, and release
 (runs/release14.rst). The new answer_fairness runs of both testbenches fail
 on release 1.3 and pass on release 1.4.
 
-Both levels' recorded whole sign-off runs say SIGNOFF PASS, the top's
-frozen check against release 1.2's top and its goals included, and the
-project's checks and the hand-off passed (runs/release14.rst).
+Release 1.4 is commit d4c67bf. One ``make signoff`` in a clean clone of
+that commit passed every part in 1 hour 34 minutes: both levels say SIGNOFF
+PASS at ``--release``, the top's frozen check against release 1.2's top and
+its goals included, and the project's checks and the hand-off passed
+(runs/release14.rst, section Release run).
 
 .. list-table::
    :header-rows: 1

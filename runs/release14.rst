@@ -213,4 +213,45 @@ CI after commit f71e783, where they last passed (their targets stay).
 Release run
 -----------
 
-RELEASE_RUN_RECORD
+``make signoff`` in a clean clone of commit d4c67bf beside the working checkout, with an empty
+build folder, 8 sign-off jobs and 4 layout threads, started at 04:46 on 2026-12-24 and took 1 hour
+34 minutes (CI ran beside it for its first 14 minutes, and a DRC draw of 52 minutes in the
+working checkout from its 38th minute). Every part passed, as its summary shows::
+
+    slice layout       PASS     122 s
+    top layout 1.0     PASS     135 s
+    ECO layout         PASS     129 s
+    layouts 1.3        PASS     505 s
+    rebuilt 1.0 to 1.3 PASS       1 s
+    slice layout 1.4   PASS     222 s
+    new tests 1.4      PASS      42 s
+    memory gates       PASS      19 s
+    slice sign-off 1.4 PASS     861 s
+    gate paths 1.4     PASS       3 s
+    top layout 1.4     PASS      41 s
+    parasitics 1.4     PASS     275 s
+    budgets first 1.4  PASS      40 s
+    top sign-off 1.4   PASS    2480 s
+    flat timing        PASS      63 s
+    slice budgets      PASS      40 s
+    clock skew         PASS      37 s
+    design targets     PASS       8 s
+    slice scan shift   PASS       3 s
+    top scan shift     PASS      66 s
+    reset, RTL         PASS       1 s
+    reset, netlist     PASS      14 s
+    hand-off views     PASS     552 s
+
+The routed files of releases 1.0 to 1.3 matched runs/release13_routed.sha256, and the release 1.4
+slice's DEF (digest a1e47b342d751088), netlist (890d84e1b8e30c1c) and LEF and the top's DEF and
+netlist came out equal to the working checkout's. The slice says SIGNOFF PASS at ``--release``
+with 30 checks (record 25 of 25), and the top with 31 (frozen, levels, goals 8 of 8, record 25 of
+25, DRC on 370 of 1,848 windows). The new runs failed on release 1.3 and passed on release 1.4,
+the install order check and its self-test gave the figures above, the project's checks gave the
+figures of section Project checks again, and the clone was left unchanged, pictures included.
+
+A second DRC draw on the top's GDS in the working checkout, ``signoff run
+signoff/avc_top_fix2.toml --only drc --seed 2 -j 4``, passed on 370 other windows.
+
+CI (``.ci/run`` in a clean clone of d4c67bf with an empty HOME) passed in 825 seconds, every part
+of its four lanes.

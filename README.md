@@ -30,9 +30,14 @@ are still part of the build and none was retired. The runs are in runs/release14
 
 ![The routed release 1.4 slice](doc/images/avc_slice_fix2_routed.png)
 
-In the working checkout the slice's recorded whole sign-off run (`avc_slice-fix2`) says **SIGNOFF
-PASS** with 29 checks and the top's (`avc_top-fix2`) with 30, DRC on 370 of the top's 1,848
-windows among them; the release run is recorded in runs/release14.rst, section "Release run".
+Release 1.4 is commit d4c67bf. One `make signoff` in a clean clone of that commit, with an empty
+build folder (runs/release14.rst, section "Release run"), rebuilt releases 1.0 to 1.3 and held
+them to their routed files, hardened the release 1.4 slice, took release 1.3's top with it to
+GDS, ran the sign-off command at the release bars on both levels with the locked limits compared,
+and ran the project's checks and the hand-off. Every part passed in 1 hour 34 minutes, and both
+the slice (`avc_slice-fix2`, 30 checks) and the top (`avc_top-fix2`, 31 checks) say **SIGNOFF
+PASS** at `--release`, their figures equal to those of the recorded runs. The layouts came out
+byte for byte as the working checkout's, and the clone was left unchanged, pictures included.
 
 **Signed off:** every check of the sign-off command at both levels, among them the top's `frozen`
 against release 1.2's top (the start of the ECO that the top still is), `levels` and all eight
@@ -41,7 +46,8 @@ against both releases (`make fix2-tests`); the install order check; flat timing 
 levels; the slice budgets in all eight placements, judged before and after the top's run; clock
 skew across levels; the design targets; scan shift through the slice's four and the top's ten
 chains against release 1.4's table; the four-state reset check on RTL and netlist; the memory
-gate check; the gate enable paths; and the hand-off package with its checks.
+gate check; the gate enable paths; and the hand-off package with its checks. A second DRC draw on
+the top's GDS (`--only drc --seed 2`) passed on 370 other windows.
 
 **Open and listed:** the top's hand-off constraints differ from the project's by up to 1.34 ps at
 SS in both modes, as in release 1.3, listed with a bound of 1.4 ps (the slice's are within 1 ps
